@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later against the same two
+documents. Each finding below names the case that fails, and the test or run that
+now covers it. Findings R1 to R14 come from the first round, R15 to R19 from the
+second. The fix column says what changed in the implementation plan
+(doc/plan.rst) or the interface specification (doc/interface.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The ring holds 256 samples per element while a block's 16 windows span 271. Writing all 16 new instants before combine overwrites 15 samples that early outputs still need.
+     - serious
+     - ``sample_in`` buffers one instant, written in the two cycles after each sweep; one instant may be written ahead after sweep 15; ``s_axis_tready`` bound published.
+     - bench runs ``workload`` and ``regs`` (all 16 outputs of every block compared with the model, random data and estimates)
+   * - R2
+     - The decisions of a block belong to the oldest positions of its windows, which the interleaved writes overwrite, so predict has no reference sample.
+     - serious
+     - Each lane saves the oldest sample of every sweep into its error bank; predict uses the saved samples and never reads the delay line; the banks keep two blocks of positions.
+     - bench runs ``workload``, ``acquire`` (symbols of later blocks depend on every written-back tap)
+   * - R3
+     - Prediction over 16 positions with 256 taps needs 271 positions of decisions; a 128-symbol history biases the last taps.
+     - serious
+     - History of 136 decisions covering offsets 6 down to -264.
+     - bench run ``acquire`` (estimates after several updates feed the symbols); model unit tests
+   * - R4
+     - A long ``m_axis_tready`` stall fills the output buffer; stalling the loop breaks the input bound and overwriting loses symbols.
+     - serious
+     - The block never stalls on its output: 16-symbol buffer, whole-block drop decided at the block start, sticky ``STATUS.OVERFLOW``.
+     - bench run ``backpressure``
+   * - R5
+     - In capture, ``test_clk`` reaches the reg_clk flops earlier than the core flops, so a crossing hold waiver in every mode hides real hold misses.
+     - serious
+     - Crossing exceptions in ``func`` only; the test modes time the crossings as one clock and repair hold.
+     - sign-off slack in ``capture`` and ``shift`` at the fast corner; scan shift simulation
+   * - R6
+     - A mode or mask write lands mid-block, so tracking starts on a half-written estimate bank or an element joins part of an output.
+     - serious
+     - Working copies taken at each block start; acquisition ends after a complete pass over every estimate word.
+     - bench run ``regs`` (writes in predict, update and combine, compared with the model's block-start rule)
+   * - R7
+     - A reset of one domain mid-access clears held address, data or read data while the other side still acts on them.
+     - serious
+     - Resets clear only the request and acknowledge levels; held address, data and read data have no reset.
+     - bench runs ``core_reset``, ``reg_reset``, ``both_resets``, ``reset_min``
+   * - R8
+     - SRAM input hold of 0.85 to 1.05 ns at slow would cost about 1,000 hold buffers with a late SRAM clock.
+     - serious
+     - SRAM clock pins tapped about 0.9 ns early at slow.
+     - hold slack at slow and fast in sign-off; hold-buffer share from the project's own script
+   * - R9
+     - ``reg_rdata`` from core flops is a crossing bounded at one core period, so its 14 ns output budget on reg_clk fails.
+     - serious
+     - ``reg_rdata`` from reg_clk flops loaded on the synchronized acknowledge; ``reg_ack`` one reg_clk cycle later.
+     - register-port output budget in sign-off
+   * - R10
+     - Rows A and B need 3,303 um; 62% of a smaller netlist gives a narrower core and the rows no longer fit.
+     - serious
+     - Core at least 3,340 um wide, or the SRAM arrangement is redesigned before the outline is frozen.
+     - first-synthesis area against the outline, recorded in runs/
+   * - R11
+     - The read budget assumed 0.15 ns of setup; the scan flop needs 0.31 to 0.34 ns.
+     - minor
+     - Budget corrected to about 0.45 ns before the early clock.
+     - SRAM read paths in placed and signed-off timing
+   * - R12
+     - 270 to 335 wires cross the row-B gaps against about 410 usable tracks.
+     - minor
+     - Placement blockages in the gaps.
+     - global-route overflow map
+   * - R13
+     - Row heights matched the 191.34 um SRAMs with no halo.
+     - minor
+     - Halos on every row.
+     - the project's floorplan check
+   * - R14
+     - A 4 mm route from the clock pin to the far corners makes 2 ns of insertion optimistic.
+     - minor
+     - Insertion planned at about 2.5 ns.
+     - the project's clock insertion and skew script
+   * - R15
+     - A carrier offset rotates the saved samples while predict uses only decisions and estimates, so block LMS must chase the rotation and the estimate settles at a fraction of its amplitude, far behind in phase.
+     - serious
+     - Predict derotates each saved sample by the PLL phase of its symbol before subtracting the prediction.
+     - model algorithm check with and without a 100 Hz offset and with derotation off; bench run ``acquire`` (offset present, symbols exact)
+   * - R16
+     - After acquisition the history holds zeros or stale symbols, so the first tracking updates write noise into good taps.
+     - serious
+     - The probe correlator fills the history with the probe symbols at their true positions during acquisition.
+     - model algorithm check with the probe history against a cleared history; bench run ``acquire``
+   * - R17
+     - A core reset while ``reg_ack`` is high and the host still holds ``reg_req`` drops ``reg_ack`` early, repeats the access, and lets a stale acknowledge answer the next access.
+     - serious
+     - The reg_clk side drops its request when the acknowledge arrives, holds ``reg_ack`` until ``reg_req`` falls, and starts a new access only after the synchronized acknowledge has fallen.
+     - bench run ``core_reset`` (reset in every cycle of an access, distinct data per access)
+   * - R18
+     - The south output budget of 3.7 ns leaves about 1 ns for clock-to-output and over 1 mm of wire once the 2.5 ns insertion delay is added.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers, and ``m_axis`` is driven straight from output flops that are placed near the row-A gap.
+     - output budgets in sign-off after the clock tree
+   * - R19
+     - ``s_axis_tready`` stays low from the buffer's last accepted beat until after the next block's first sweep, about 17,100 cycles, more than the 16,384 once promised.
+     - serious
+     - The interface states the bound from the beat that filled the buffer to the next accepted beat, for both lane counts.
+     - bench run ``workload`` (backlogged source, longest low time measured and held to the bound)

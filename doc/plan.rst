@@ -1,0 +1,532 @@
+ppc_rx implementation plan
+==========================
+
+``ppc_rx`` is the 24-element phase-conjugation array receiver of the underwater
+modem SoC, built in IHP SG13G2 at 127.5 MHz. Six bank pairs each serve four
+hydrophones of the vertical array. Each pair holds a delay-line bank and a
+channel-estimate bank (both 512x64 single-port SRAMs) and two complex MAC lanes.
+The lanes convolve every element's samples with its time-reversed conjugate
+channel estimate, an adder tree sums the elements, and a fractionally spaced DFE
+with a second-order PLL slices QPSK. After each block of 8 symbols a re-estimator
+predicts every element from the decisions and writes block-LMS corrections back
+into the estimate banks. A probe correlator forms the first estimates.
+
+The block is one flat level of about 110,000 cells and 15 SRAMs on an L-shaped
+outline. The block loop ties every bank pair to the centre in every block, so a
+partition would cut the busiest nets. The current stepping is signed off as
+``ppc_rx``. The cold-grade stepping is an ECO on its routed database, signed off
+as ``ppc_rx_cold``.
+
+The ports, the stream formats and the register map are given in the interface
+specification (doc/interface.rst). This document is the design: data flow,
+arithmetic, schedule, clocking, floorplan and budgets.
+
+Sizes and names
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - elements
+     - 24 (element ``e`` belongs to pair ``e / 4``)
+   * - bank pairs
+     - 6
+   * - lanes (``LANES``)
+     - 12, two per pair (the plan); 6, one per pair at half rate, is accepted
+   * - element slots per lane (``SLOTS``)
+     - 24 / ``LANES``, so 2 at 12 lanes and 4 at 6
+   * - taps per element
+     - 256 at T/2
+   * - block
+     - 8 symbols, 16 combined outputs at T/2
+   * - modes
+     - ``func``, ``shift``, ``capture`` (``func`` is the main mode)
+   * - clocks
+     - ``core_clk`` 7.843 ns, ``reg_clk`` 31.25 ns, ``test_clk`` 40 ns on both clock ports in the test modes
+
+Numbers
+-------
+
+All data are two's complement. A complex value is a pair of 16-bit numbers,
+I in the low half and Q in the high half of a 32-bit word. Taps, rotations and
+decisions are in Q2.14, so 16384 stands for 1.0. Every sum below is exact (the
+accumulators are wide enough that no partial sum wraps) until one of the two
+functions below is applied.
+
+- ``rnd(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for ``s > 0`` and ``x`` for
+  ``s = 0``: round half up.
+- ``sat16(x)`` clamps to -32768 to 32767.
+
+Both apply to I and Q separately. ``a*b`` is the complex product and
+``a*conj(b)`` is ``(ar*br + ai*bi) + j(ai*br - ar*bi)``.
+
+A decision is ``(±16384, ±16384)`` and is carried as two sign bits (bit 0 set
+for negative I, bit 1 set for negative Q). Sign 0 gives +16384.
+
+Positions
+---------
+
+Samples are numbered by their arrival (one sample instant is 12 beats and
+carries all 24 elements). Block ``b`` starts when the newest written instant is
+``w0``. Its 16 windows end at instants ``w0`` to ``w0 + 15``, and the window of
+output ``i`` starts at instant ``T + i`` with ``T = w0 - 255``. We call ``o = P - T``
+the offset of position ``P`` within its block. Output ``i`` estimates the symbol
+whose direct path arrived at offset ``i``, because the conjugate tap 0 meets the
+oldest sample of the window. Symbols sit at even offsets.
+
+The DFE decides the symbol at offset ``i - 9`` after output ``i`` for each odd
+``i``, so block ``b`` decides offsets -8, -6, ..., 6. Predict and update of block
+``b`` use offsets -8 to 7. Offsets -8 to -1 were saved by the block before, so the
+error banks keep two blocks of positions. In the first block after idle those
+eight saved samples do not exist and are taken as zero.
+
+Data flow of one block
+----------------------
+
+Combine
+~~~~~~~
+
+For output ``i`` (0 to 15), with ``x_e[n]`` the sample of element ``e`` at instant
+``n`` and ``h_e[k]`` its estimate tap::
+
+    total_i = sum over unmasked e, k = 0..255 of x_e[w0 - 255 + i + k] * conj(h_e[k])
+    y_i     = sat16(rnd(total_i, COMB_SHIFT))
+
+A masked element adds nothing. During the sweep of output ``i`` every lane saves
+the oldest sample of each of its elements (``k = 0``) into its error bank, at the
+slot of offset ``i``. After the sweep the next sample instant is written into the
+ring slot that held that oldest sample.
+
+Equalize
+~~~~~~~~
+
+The DFE keeps the 16 newest outputs ``Y[0..15]`` (``Y[0]`` newest), the 32 newest
+decisions ``D[1..32]`` (``D[1]`` newest, a decision not yet made counts as zero),
+feedforward taps ``f[0..15]``, feedback taps ``g[1..32]``, and the PLL phase ``PH``
+and frequency ``FR`` (both 32 bits, wrapping). Each output shifts into ``Y``. After
+each odd output it processes one symbol::
+
+    v    = sat16(rnd(sum j=0..15 of f[j] * Y[j], 14))
+    r    = (COS[PH[31:24]], SIN[PH[31:24]])
+    z    = sat16(rnd(v * conj(r) - sum j=1..32 of g[j] * D[j], 14))
+    d    = (zI >= 0 ? +16384 : -16384, zQ >= 0 ? +16384 : -16384)
+    e    = sat16(d - z)
+    pd   = (dI > 0 ? zQ : -zQ) - (dQ > 0 ? zI : -zI)
+    FR   = FR + ((pd * 4096) >>> KI_SHIFT)
+    PH   = PH + FR + ((pd * 4096) >>> KP_SHIFT)
+    er   = sat16(rnd(e * r, 14))
+    f[j] = sat16(f[j] + rnd(er * conj(Y[j]), 14 + MU_FF))      j = 0..15
+    g[j] = sat16(g[j] - rnd(e * conj(D[j]), 14 + MU_FB))       j = 1..32
+    D    = shift in d
+
+``>>>`` is an arithmetic shift (floor). ``FR`` takes its new value before ``PH``
+uses it. ``COS[n]`` and ``SIN[n]`` are ``16384 cos(2 pi n / 256)`` and
+``16384 sin(2 pi n / 256)`` rounded to the nearest integer. The soft symbol is
+``z``. The decision ``d`` and the rotation ``r`` go to the re-estimator.
+
+The DFE starts from ``f[9] = 16384``, every other tap zero, ``Y`` and ``D`` empty
+and ``PH = FR = 0``. It returns to that state at core reset and at the start of
+every acquisition, and it runs only in tracking blocks. In other blocks it
+ignores the outputs.
+
+Predict
+~~~~~~~
+
+Tracking blocks only. For each element ``e`` and offset ``o`` from -8 to 7, with
+``xs`` the saved sample, ``rot`` the rotation of the block's symbol ``(o + 8) / 2``
+(integer division) and ``dh[o']`` the decision history (zero at odd offsets)::
+
+    err_e[o] = sat16(rnd(xs_e[o] * conj(rot) - sum k=0..255 of h_e[k] * dh[o - k], 14))
+
+Derotating the saved sample by the PLL phase of its symbol puts the error into
+the frame of the decisions, so the estimate follows the channel and the PLL
+follows the carrier.
+
+Update
+~~~~~~
+
+For each element and tap, in every block that is not idle::
+
+    delta_e[k] = rnd(sum o=-8..7 of err_e[o] * conj(dh[o - k]), 14 + SHIFT)
+    h_e[k]     = sat16(h_e[k] + delta_e[k])
+
+``SHIFT`` is ``MU_EST`` in tracking and ``ACQ_SHIFT`` in acquisition. In the first
+block of an acquisition the old tap is taken as zero. The mask does not apply to
+predict and update: every element is estimated.
+
+Acquisition
+~~~~~~~~~~~
+
+An acquisition runs ``ACQ_BLOCKS`` blocks. Predict is skipped and the error is the
+saved sample itself, so the update correlates the samples with the known probe.
+The decision history holds probe symbols instead of slicer decisions. At the
+start of the acquisition the probe correlator loads probe symbols 0 to 135, so
+that ``dh[6]`` is symbol 135 and probe symbol 0 sits at offset -264 of the first
+acquisition block. Each later acquisition block shifts in the next 8 probe
+symbols. When the last acquisition block has written its last estimate word,
+the block sets ``STATUS.ACQUIRED`` and changes ``CTRL.MODE`` to tracking.
+
+The history therefore holds the probe symbols at their true positions when
+tracking begins, and the first tracking block's updates use true symbols for
+every offset older than its own decisions.
+
+The probe is PRBS15. The generator state ``s[14:0]`` starts at all ones at each
+acquisition start. Each step outputs ``b = s[14] ^ s[13]`` and shifts
+``s = {s[13:0], b}``. Probe symbol ``j`` is made of output bits ``2j`` (I sign)
+and ``2j + 1`` (Q sign), where bit value 1 means negative.
+
+Decision history
+~~~~~~~~~~~~~~~~
+
+The history is a shift register of 136 decisions (272 bits). Entry 0 is the
+symbol at offset 6 of the current block once the block's eighth decision is in,
+and entry ``n`` is offset ``6 - 2n``. Predict and update read
+``dh[o'] = entry (6 - o') / 2`` for even ``o'`` from 6 down to -264. Each decision
+from the DFE shifts in at entry 0, and the sequencer starts predict only after the
+eighth decision of the block has arrived. Core reset clears the history (every
+entry +16384, +16384).
+
+Block schedule
+--------------
+
+Each block runs the phases below. ``s_axis`` keeps being served throughout, and
+the sequencer waits only where a sample instant is needed.
+
+.. list-table:: Cycles at 12 lanes (6 lanes in brackets)
+   :header-rows: 1
+
+   * - phase
+     - work
+     - cycles
+   * - start
+     - working copies of mode, mask and gains; probe load (overlaps combine)
+     - 2
+   * - combine
+     - 16 sweeps of ``SLOTS`` x 256 reads, each followed by a two-cycle write of one instant
+     - 16 x 514 = 8,224 (16,416)
+   * - drain
+     - pipeline to the combined sum, then the DFE's eighth decision
+     - about 80
+   * - per slot, load
+     - 16 saved samples into each lane's error store, lanes of one bank in turn
+     - 64 + 8 (32 + 8)
+   * - per slot, predict
+     - 16 positions of 256 taps and one derotation (tracking only)
+     - 16 x 257 = 4,112
+   * - per slot, update
+     - 256 estimate words of 16 cycles each, read and write interleaved
+     - 4,096 + 10
+   * - block
+     - 
+     - about 24,900 (49,500)
+
+The loop is serial because the next block needs the written-back estimates, so
+the fill from SRAM address to combined sum is 11 register stages or fewer and
+deeper pipelining buys nothing. The stages are the address register, the SRAM
+read and capture register, the lane operand, the multiply, the complex add, the
+accumulator, the lane sum, the pair sum, the band sum, the total and the scaled
+output, 11 in all.
+
+Ring writes
+~~~~~~~~~~~
+
+The ring holds exactly 256 samples per element, but the 16 windows of one block
+span 271. A new instant may only be written after the sweep that read the oldest
+sample of the slot it replaces. ``sample_in`` buffers one instant and the
+sequencer writes it into all six pairs in the two cycles after each sweep
+(``m = 0`` then ``m = 1``). After sweep 15 the instant ending the next block's first
+window can be written at any time until that block starts, because predict and
+update never read the delay line. The instant after it must wait for the first
+sweep of the next block. ``s_axis_tready`` therefore stays low from the moment the
+buffer fills with that instant until the next block's first sweep ends. The bound
+published in the interface specification is that time plus margin, for both lane
+counts.
+
+While the mode is idle no block runs, and each complete instant is written as soon
+as it is buffered. A block starts only once 256 instants have been written since
+core reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - word ``{m, n}`` (address ``m * 256 + n``)
+   * - delay line, one per pair
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - elements ``4p + 2m`` (bits 31:0) and ``4p + 2m + 1`` (bits 63:32) at ring position ``n``
+   * - estimate bank, one per pair
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - the same two elements' tap ``k = n``
+   * - error bank, three
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - word ``{l, q}`` (address ``l * 32 + q``) is element ``8b + l`` at slot ``q``
+
+Input beat ``j`` of an instant is delay word ``{j mod 2, n}`` of pair ``j / 2``, so
+one beat is one word. Ring position ``n`` of instant ``w`` is ``w mod 256``. The
+error-bank slot of offset ``o`` in a block of parity ``c`` (toggling each block) is
+``(16c + o) mod 32``.
+
+A lane takes one 32-bit half of each word. At 12 lanes lane ``l`` of a pair takes
+half ``l``, and its slot ``s`` is ``m = s``. At 6 lanes the single lane's slot ``s``
+is ``m = s mod 2`` and half ``s / 2``. An update rewrites the other half of the
+word unchanged.
+
+Every SRAM wrapper ties ``A_DLY`` to 1, the BIST inputs to 0 and the bit mask to
+all ones, registers address, data and enables at the pins, and captures
+``A_DOUT`` in registers placed at the pins. The slow-corner read takes 6.45 to
+6.6 ns of the 7.843 ns period, and the SRAM's input hold is 0.85 to 1.05 ns at the
+slow corner and 0.35 to 0.40 ns at the fast one.
+
+Why the error store
+~~~~~~~~~~~~~~~~~~~
+
+One 32-bit error bank cannot feed four lanes a new error in every update cycle.
+Each lane therefore has a 16-entry store. At the start of each slot the bank
+loads the 16 saved samples of each of its lanes in turn, predict replaces each
+sample with its error in the store, and the update of that slot reads the store.
+Predict of a slot uses estimate words that no earlier slot of the same block has
+changed, so predict and update can alternate slot by slot and the errors never go
+back to the bank.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - job
+   * - ``mac_lane``
+     - ``LANES``
+     - operand select, complex 16x16 multiply with conjugate and sign control, I/Q accumulators wide enough to stay exact (44 bits), the 16-entry error store, rounding and saturation of errors and taps
+   * - ``bank_pair``
+     - 6
+     - delay-line and estimate wrappers, their clock gates, address and write-data registers, capture registers, one or two lanes, the pair sum
+   * - ``sum_tree``
+     - 1
+     - band sums (pairs 0 to 3 in band A, pairs 4 and 5 in band C), the total, rounding and saturation to 16 bits
+   * - ``dfe``
+     - 1
+     - the feedforward and feedback filters, LMS, ``pll`` (phase, frequency and the sine and cosine table) and ``slicer``
+   * - ``re_estimator``
+     - 1
+     - the decision history, the rotations of the block's symbols, the three error-bank wrappers and their arbitration
+   * - ``probe_correlator``
+     - 1
+     - the PRBS15 probe and the history load during acquisition
+   * - ``sample_in``, ``symbol_out``
+     - 1 each
+     - stream slave with framing check and a 12-beat buffer; stream master with a 16-symbol buffer and whole-block drop
+   * - ``block_sequencer``
+     - 1
+     - the schedule above, broadcast to every pair, the ring pointer, and the working copies taken at each block start
+   * - ``reg_port``, ``reg_file``
+     - 1 each
+     - reg_clk front end and crossing; the registers in the core domain
+   * - wrappers
+     - 
+     - ``sram_512x64``, ``sram_256x32``, ``clock_gate`` (sg13g2_slgcp_1), ``sync_2ff``, ``reset_sync``
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The units meet at the signals below (core clock, active-high strobes of one
+cycle unless noted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - ``sample_in``
+     - ``block_sequencer``
+     - ``inst_ready`` (level, a complete instant is buffered), ``inst_data`` (768 bits, beat ``j`` at bits ``64j + 63 : 64j``, stable while ``inst_ready``)
+   * - ``block_sequencer``
+     - ``sample_in``
+     - ``inst_done`` (the instant is written; the buffer may refill from the next cycle)
+   * - ``sum_tree``
+     - ``dfe``
+     - ``y_valid``, ``y_data`` (32 bits), ``y_odd`` (output index is odd)
+   * - ``block_sequencer``
+     - ``dfe``
+     - ``dfe_init`` (return to the start state), ``dfe_track`` (level, tracking block), gains ``mu_ff``, ``mu_fb``, ``kp_shift``, ``ki_shift`` (5 bits each, stable in a block)
+   * - ``dfe``
+     - ``re_estimator``, ``symbol_out``
+     - ``sym_valid``, ``sym_soft`` (32 bits), ``sym_dec`` (2 bits), ``sym_rot`` (32 bits), within 64 cycles of the odd output
+   * - ``dfe``
+     - ``reg_file``
+     - ``pll_freq`` (32 bits, level)
+   * - ``block_sequencer``
+     - ``symbol_out``
+     - ``blk_start`` (start of a tracking block)
+   * - ``symbol_out``
+     - ``reg_file``
+     - ``overflow_set``
+   * - ``sample_in``
+     - ``reg_file``
+     - ``framing_set``
+   * - ``reg_port``
+     - ``reg_file``
+     - ``acc_valid``, ``acc_we``, ``acc_addr`` (8), ``acc_wdata`` (32); ``acc_rdata`` (32) returns in the same cycle
+   * - ``reg_file``
+     - ``block_sequencer``
+     - ``mode`` (2), ``acq_blocks`` (4), ``mask`` (24), ``comb_shift`` (6), ``acq_shift``, ``mu_est``, ``mu_ff``, ``mu_fb``, ``kp_shift``, ``ki_shift`` (5 each)
+   * - ``block_sequencer``
+     - ``reg_file``
+     - ``set_track`` (write ``CTRL.MODE = 2``), ``acquired``, ``ring_full``, ``active_mode`` (2) (levels), ``block_done``
+
+The DFE accepts a new output at least 500 cycles after the last, which the sweep
+length guarantees.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` enters in the gap of row A on the south edge and is buffered north
+to a trunk in the centre strip, with branches to band A, the centre and band C.
+The SRAM clock pins are tapped about 0.9 ns ahead of their wrapper registers at
+the slow corner (about 0.45 ns at the fast one). The early tap covers the SRAMs'
+slow-corner input hold of up to 1.05 ns without delay cells, so the roughly 1,000
+SRAM input pins cost neither the hold-buffer allowance nor the cold-grade ECO,
+and the read gains the same margin. SRAM input setup keeps more than 5 ns.
+
+Each lane and each SRAM wrapper has its own clock gate (12 lane and 15 bank
+gates) with ``scan_en`` on the test pin. A lane's gate opens in every block that
+is not idle. A bank's gate opens in every cycle in which the sequencer issues an
+access to that bank. Skew among the registers of one gate group is held to 150 ps
+at the slow corner. The farthest sinks lie about 4 mm of route from the clock
+pin, so the insertion delay is about 2.5 ns.
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. When ``test_mode`` is 1 the
+synchronizer is bypassed and the port drives the reset directly. What each reset
+does alone, and its minimum length, are in the interface specification.
+
+Scan is full, in eight chains balanced to within one flop, stitched by location
+after global placement. The few reg_clk flops sit at the end of one chain behind
+a lockup latch (sg13g2_dllrq_1). No chain ends on a synchronizer's first stage.
+In ``shift`` the constraints hold ``scan_en`` and ``test_mode`` at 1, in
+``capture`` at 0 and 1, in ``func`` at 0 and 0.
+
+The register port is the only crossing. The reg_clk side holds the request, the
+core side synchronizes it with two flops and performs the access, and a level
+acknowledge returns through a synchronizer into reg_clk. ``reg_rdata`` comes from
+reg_clk flops loaded when the synchronized acknowledge arrives, and ``reg_ack``
+rises one reg_clk cycle later, so the port's 14 ns budget is met from reg_clk.
+The reg_clk side drops its request as soon as the acknowledge arrives and holds
+``reg_ack`` itself until ``reg_req`` falls. A core reset therefore can neither
+repeat an acknowledged access nor pull ``reg_ack`` down early, and a new access
+starts only after the synchronized acknowledge has fallen.
+
+Each crossing gets ``set_max_delay -ignore_clock_latency`` of one core period
+and ``set_false_path -hold`` in ``func`` only. In ``shift`` and ``capture``
+``test_clk`` drives both trees, so the paths between the two domains are timed
+as one clock and are repaired for hold like any other path.
+
+Floorplan
+---------
+
+The outline is an L in a bounding box of 1.5 to 1 (width to height), with the
+north-east 35% of the width by 40% of the height cut out for the wake-up
+detector. Die and core are given to the floorplan as polygons. With the estimate
+of 2.0 mm2 of cells and 1.95 mm2 of SRAMs, 62% starting utilization over the L
+gives an L core of 6.37 mm2 and a bounding box of about 3,334 um by 2,222 um.
+Rows A and B hold four 784.5 um SRAMs each with their gaps and halos, so the core
+must be at least 3,340 um wide (2,227 um high, 6.40 mm2 of L). The first synthesis
+fixes the real figures. If 62% of the synthesized area gives a narrower core, the
+SRAM arrangement is redesigned to fit that outline before the outline is frozen.
+
+SRAMs stay in R0 or MX, because their pins are Metal2 stubs along one long edge.
+Over an SRAM only Metal5 is free and it runs east-west, so a row of SRAMs blocks
+every north-south route except at its gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - y (um)
+     - content
+   * - row A
+     - 5 to 197, halo to 210
+     - pairs 0 and 1, four 512x64 in MX (pins up), one 140 um gap for the south pins
+   * - band A
+     - 210 to 790
+     - the lanes of pairs 0 to 3 with the band-A sum, scan pins on the west edge
+   * - row B
+     - halo from 790, 800 to 991
+     - pairs 2 and 3, four 512x64 in R0 (pins down), three gaps of about 55 um as the neck to the centre
+   * - centre strip
+     - 996 to 1,336, full width
+     - ``sample_in`` at the west edge, the total, ``dfe``, ``re_estimator``, ``block_sequencer``, ``probe_correlator``, error banks 0 and 1, ``symbol_out``
+   * - row D
+     - 1,341 to 1,533, halo to 1,545, x 0 to 1,580
+     - pair 5, two 512x64 in MX (pins up)
+   * - band C
+     - 1,545 to 2,020, x 0 to 2,171
+     - the lanes of pairs 4 and 5 with the band-C sum, ``reg_port`` and ``reg_file`` at its east end
+   * - row C
+     - halo from 2,020, 2,030 to 2,222, x 0 to 1,580
+     - pair 4, two 512x64 in R0 (pins down); register pins on the north edge east of it
+   * - north-east column
+     - x 1,580 to 2,171
+     - error bank 2, the neck from band C to the centre
+
+A pair's two SRAMs stand side by side, so a lane's sample and tap arrive from up
+to 800 um apart, a full cycle after capture, on east-west tracks that the band
+has plenty of. The band sums keep the lane sums inside their band. Across the
+row-B gaps still go the band sum, the south stream, the delay-line writes of pairs
+0 to 3, error-bank traffic, clock, reset, control and scan, about 270 to 335
+wires against about 410 usable Metal2 and Metal4 tracks, so the gaps carry
+placement blockages and no cells.
+
+The grid uses Metal1 rails, Metal5 straps running east-west (which also cross the
+SRAMs' Metal4 supply pins) and TopMetal1 straps running north-south, which are the
+block's supply pins. TopMetal2 belongs to the chip and stays empty. Static drop is
+held to 2% per rail. Local density stays under about 70% within 50 um of every
+SRAM pin edge, so that the cold-grade buffers can be legalized in place.
+
+Timing budgets
+--------------
+
+.. list-table:: Slow corner, 5% OCV, 235 ps setup uncertainty
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - SRAM read to capture
+     - 7.843 - 0.235 - 6.83 (derated access) - 0.33 (scan flop setup) leaves about 0.45 ns, plus about 0.85 ns of early SRAM clock after derate
+   * - register to SRAM input
+     - hold of up to 1.05 ns at slow, covered by the early SRAM clock; setup keeps more than 5 ns
+   * - west input to first register
+     - 7.843 - 3.1 - 0.235, about 4.5 ns
+   * - register to south output
+     - 7.843 - 3.9 - 0.235, about 3.7 ns, counted from the mean clock arrival at the port registers
+   * - register port
+     - 31.25 - 14 - 0.235, about 17 ns each way, launched and captured by reg_clk flops
+   * - lane sum hops
+     - one cycle for up to 1.6 mm, registered at both ends
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay of about 2.5 ns does not come out of the south budget as long as
+the port registers sit near their pins on one branch. Long paths are fixed in the
+RTL until placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty, is within 5% of the period.
+
+Cold-grade ECO
+--------------
+
+The next stepping raises the hold uncertainty to 60 ps and tightens the
+transition limit to 0.8 ns. It runs as a scripted stage on the routed ``ppc_rx``
+database with macros, pins, clock tree and grid frozen. At most 3,000 cells are
+added or resized, existing cells move only to legalize, setup still closes, and
+equivalence to the frozen RTL is proven. ``ppc_rx_cold`` includes the same locked
+limits, tightens the hold uncertainty with its own clock entry, sets 0.8 ns in
+its own constraints, and adds a ``[frozen]`` table and a goal on cells added plus
+resized.
