@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later against the same two
 documents. Each finding below names the case that fails, and the test or run that
 now covers it. Findings R1 to R14 come from the first round, R15 to R19 from the
-second. The fix column says what changed in the implementation plan
+second, and R20 and R21 from the reference model's algorithm check. The fix column says what changed in the implementation plan
 (doc/plan.rst) or the interface specification (doc/interface.rst).
 
 .. list-table::
@@ -112,3 +112,13 @@ second. The fix column says what changed in the implementation plan
      - serious
      - The interface states the bound from the beat that filled the buffer to the next accepted beat, for both lane counts.
      - bench run ``workload`` (backlogged source, longest low time measured and held to the bound)
+   * - R20
+     - Acquisition by correlation alone, over at most 15 blocks of 8 probe symbols, leaves the probe's sidelobes in every estimate. They add coherently across the elements, so the combined output stays at -8 to -1 dB of signal to interference and tracking never pulls in.
+     - serious
+     - The first acquisition block correlates and every later one trains: predict and a probe-directed block LMS run, and the DFE and PLL converge on the probe. ``ACQ_BLOCKS`` widened to 63 and a training step ``MU_ACQ`` added.
+     - model algorithm check (symbol error rate with and without carrier offset); bench runs ``acquire`` and ``workload``
+   * - R21
+     - The first tracking block decides its first symbols from an empty feedforward line, because the DFE was reset at the acquisition start and never ran, and those wrong decisions enter the history.
+     - serious
+     - The DFE runs in the training blocks with the probe as its decisions, so its line, taps and PLL are primed when tracking starts.
+     - model algorithm check; bench run ``acquire``

@@ -175,10 +175,10 @@ writes. Unlisted bits read as 0.
      - 0 idle, 1 acquire, 2 track; 3 acts as idle
    * - 
      - 
-     - 7:4 ``ACQ_BLOCKS``
+     - 9:4 ``ACQ_BLOCKS``
      - RW
-     - 4
-     - blocks in one acquisition, 1 to 15; 0 acts as 1
+     - 16
+     - blocks in one acquisition, 1 to 63; 0 acts as 1
    * - 0x02
      - ``MASK``
      - 23:0
@@ -202,7 +202,13 @@ writes. Unlisted bits read as 0.
      - 20:16 ``MU_EST``
      - RW
      - 8
-     - block-LMS step of the estimates
+     - block-LMS step of the estimates in tracking
+   * - 
+     - 
+     - 28:24 ``MU_ACQ``
+     - RW
+     - 5
+     - block-LMS step of the estimates in the training blocks of an acquisition
    * - 0x04
      - ``GAIN1``
      - 4:0 ``MU_FF``
@@ -287,13 +293,18 @@ within 4 core cycles of the write that leaves idle, so a host that stops the
 stream before that write knows exactly which instant ends the first window.
 
 An acquisition starts at a block start whose mode is acquire when the block before
-was not an acquisition block. It resets the DFE, loads the probe, clears
-``STATUS.ACQUIRED`` and runs ``ACQ_BLOCKS`` blocks, after which the block sets
+was not an acquisition block, or was the last block of an acquisition. It resets
+the DFE, loads the probe, clears ``STATUS.ACQUIRED`` and runs ``ACQ_BLOCKS``
+blocks (each block's own working copy counts). The first block correlates the
+samples with the probe, and the later ones train the estimates and the DFE on
+it. No symbols leave during an acquisition. After its last block the block sets
 ``STATUS.ACQUIRED`` and changes ``CTRL.MODE`` to 2. The probe symbol 0 must have
 arrived so that its direct path is at offset -264 of the first acquisition block,
 which is instant ``w0 - 519`` for a first window ending at instant ``w0``, and the
-probe must last for ``132 + 8 * ACQ_BLOCKS`` symbols. Writing idle during an
-acquisition abandons it at the next block start. Writing track from idle without
+probe must last for ``132 + 8 * ACQ_BLOCKS`` symbols. Writing idle or track during an
+acquisition abandons it at the next block start, and ``STATUS.ACQUIRED`` stays
+clear. The DFE and the decision history keep their state through idle blocks and
+change only at core reset and at an acquisition start. Writing track from idle without
 an acquisition runs tracking on whatever the estimate banks hold.
 
 Where requests meet

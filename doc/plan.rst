@@ -76,11 +76,17 @@ the offset of position ``P`` within its block. Output ``i`` estimates the symbol
 whose direct path arrived at offset ``i``, because the conjugate tap 0 meets the
 oldest sample of the window. Symbols sit at even offsets.
 
+Blocks that follow each other advance ``w0`` by exactly 16, and the sequencer
+waits for that instant before the first sweep. A block started from idle takes
+the newest written instant as ``w0``.
+
 The DFE decides the symbol at offset ``i - 9`` after output ``i`` for each odd
 ``i``, so block ``b`` decides offsets -8, -6, ..., 6. Predict and update of block
 ``b`` use offsets -8 to 7. Offsets -8 to -1 were saved by the block before, so the
-error banks keep two blocks of positions. In the first block after idle those
-eight saved samples do not exist and are taken as zero.
+error banks keep two blocks of positions. In the first block after idle (after
+core reset, or after a block start whose working mode was idle) those eight saved
+samples do not exist and are taken as zero. The block parity ``c`` that selects
+the error-bank half toggles at every block that runs.
 
 Data flow of one block
 ----------------------
@@ -126,15 +132,19 @@ uses it. ``COS[n]`` and ``SIN[n]`` are ``16384 cos(2 pi n / 256)`` and
 ``16384 sin(2 pi n / 256)`` rounded to the nearest integer. The soft symbol is
 ``z``. The decision ``d`` and the rotation ``r`` go to the re-estimator.
 
+In the training blocks of an acquisition ``d`` is the probe symbol that the
+re-estimator presents instead of the slicer's output, and everything else is the
+same.
+
 The DFE starts from ``f[9] = 16384``, every other tap zero, ``Y`` and ``D`` empty
 and ``PH = FR = 0``. It returns to that state at core reset and at the start of
-every acquisition, and it runs only in tracking blocks. In other blocks it
-ignores the outputs.
+every acquisition. It runs in tracking and training blocks and ignores the
+outputs of every other block.
 
 Predict
 ~~~~~~~
 
-Tracking blocks only. For each element ``e`` and offset ``o`` from -8 to 7, with
+Tracking blocks and the training blocks of an acquisition. For each element ``e`` and offset ``o`` from -8 to 7, with
 ``xs`` the saved sample, ``rot`` the rotation of the block's symbol ``(o + 8) / 2``
 (integer division) and ``dh[o']`` the decision history (zero at odd offsets)::
 
@@ -152,25 +162,44 @@ For each element and tap, in every block that is not idle::
     delta_e[k] = rnd(sum o=-8..7 of err_e[o] * conj(dh[o - k]), 14 + SHIFT)
     h_e[k]     = sat16(h_e[k] + delta_e[k])
 
-``SHIFT`` is ``MU_EST`` in tracking and ``ACQ_SHIFT`` in acquisition. In the first
-block of an acquisition the old tap is taken as zero. The mask does not apply to
-predict and update: every element is estimated.
+``SHIFT`` is ``MU_EST`` in tracking, ``ACQ_SHIFT`` in the first block of an
+acquisition and ``MU_ACQ`` in its later blocks. In the first block of an
+acquisition the old tap is taken as zero. The mask does not apply to predict and
+update, so every element is estimated.
 
 Acquisition
 ~~~~~~~~~~~
 
-An acquisition runs ``ACQ_BLOCKS`` blocks. Predict is skipped and the error is the
-saved sample itself, so the update correlates the samples with the known probe.
-The decision history holds probe symbols instead of slicer decisions. At the
-start of the acquisition the probe correlator loads probe symbols 0 to 135, so
-that ``dh[6]`` is symbol 135 and probe symbol 0 sits at offset -264 of the first
-acquisition block. Each later acquisition block shifts in the next 8 probe
-symbols. When the last acquisition block has written its last estimate word,
-the block sets ``STATUS.ACQUIRED`` and changes ``CTRL.MODE`` to tracking.
+An acquisition runs ``ACQ_BLOCKS`` blocks, in which the decision history holds
+probe symbols instead of slicer decisions. At the start of the acquisition the
+probe correlator loads probe symbols 0 to 135, so that ``dh[6]`` is symbol 135
+and probe symbol 0 sits at offset -264 of the first acquisition block. Each later
+acquisition block shifts in the next 8 probe symbols at its start.
 
-The history therefore holds the probe symbols at their true positions when
-tracking begins, and the first tracking block's updates use true symbols for
-every offset older than its own decisions.
+- The first block correlates. Predict is skipped, the error is the saved sample
+  itself, the old tap is taken as zero and ``SHIFT`` is ``ACQ_SHIFT``. The DFE
+  ignores this block's outputs, because they were combined with estimates that
+  no block has written yet.
+- Every later acquisition block trains. The DFE runs with the probe symbol in
+  place of the slicer's decision (symbol ``n`` of the block uses history entry
+  ``7 - n``, the probe symbol at offset ``2n - 8``), so its taps and the PLL
+  converge on known data. No symbols leave the block, and the DFE's decisions do
+  not enter the history. Predict runs as in tracking, with the rotations of the
+  training symbols, and the update uses ``SHIFT = MU_ACQ``.
+
+When the last acquisition block has written its last estimate word, the block
+sets ``STATUS.ACQUIRED`` and changes ``CTRL.MODE`` to tracking. The history then
+holds the probe symbols at their true positions, and the DFE has been trained on
+them, so the first tracking block starts with a primed feedforward line, trained
+taps and a locked PLL.
+
+A correlation alone is not enough. Over ``N`` probe symbols the aperiodic
+sidelobes of the probe leave an error of about ``128 / N`` of the signal power in
+each element's estimate, and since every element sees the same probe the
+conjugate combine adds those errors coherently. The reference model measured
+-8.2 dB of combined signal to interference after a two-block correlation and
+-0.8 dB after fifteen, which the DFE cannot equalize. The training blocks turn
+the correlation into a probe-directed block LMS that converges in a few blocks.
 
 The probe is PRBS15. The generator state ``s[14:0]`` starts at all ones at each
 acquisition start. Each step outputs ``b = s[14] ^ s[13]`` and shifts
@@ -213,7 +242,7 @@ the sequencer waits only where a sample instant is needed.
      - 16 saved samples into each lane's error store, lanes of one bank in turn
      - 64 + 8 (32 + 8)
    * - per slot, predict
-     - 16 positions of 256 taps and one derotation (tracking only)
+     - 16 positions of 256 taps and one derotation (not in the first acquisition block)
      - 16 x 257 = 4,112
    * - per slot, update
      - 256 estimate words of 16 cycles each, read and write interleaved
@@ -357,10 +386,13 @@ cycle unless noted).
      - ``y_valid``, ``y_data`` (32 bits), ``y_odd`` (output index is odd)
    * - ``block_sequencer``
      - ``dfe``
-     - ``dfe_init`` (return to the start state), ``dfe_track`` (level, tracking block), gains ``mu_ff``, ``mu_fb``, ``kp_shift``, ``ki_shift`` (5 bits each, stable in a block)
+     - ``dfe_init`` (return to the start state), ``dfe_run`` (level, tracking or training block), ``dfe_train`` (level, training block), gains ``mu_ff``, ``mu_fb``, ``kp_shift``, ``ki_shift`` (5 bits each, stable in a block)
+   * - ``re_estimator``
+     - ``dfe``
+     - ``ref_dec`` (2 bits, the probe symbol of the DFE's next symbol in a training block)
    * - ``dfe``
      - ``re_estimator``, ``symbol_out``
-     - ``sym_valid``, ``sym_soft`` (32 bits), ``sym_dec`` (2 bits), ``sym_rot`` (32 bits), within 64 cycles of the odd output
+     - ``sym_valid``, ``sym_soft`` (32 bits), ``sym_dec`` (2 bits), ``sym_rot`` (32 bits), within 64 cycles of the odd output; ``symbol_out`` takes them in tracking blocks only
    * - ``dfe``
      - ``reg_file``
      - ``pll_freq`` (32 bits, level)
@@ -378,7 +410,7 @@ cycle unless noted).
      - ``acc_valid``, ``acc_we``, ``acc_addr`` (8), ``acc_wdata`` (32); ``acc_rdata`` (32) returns in the same cycle
    * - ``reg_file``
      - ``block_sequencer``
-     - ``mode`` (2), ``acq_blocks`` (4), ``mask`` (24), ``comb_shift`` (6), ``acq_shift``, ``mu_est``, ``mu_ff``, ``mu_fb``, ``kp_shift``, ``ki_shift`` (5 each)
+     - ``mode`` (2), ``acq_blocks`` (6), ``mask`` (24), ``comb_shift`` (6), ``acq_shift``, ``mu_acq``, ``mu_est``, ``mu_ff``, ``mu_fb``, ``kp_shift``, ``ki_shift`` (5 each)
    * - ``block_sequencer``
      - ``reg_file``
      - ``set_track`` (write ``CTRL.MODE = 2``), ``acquired``, ``ring_full``, ``active_mode`` (2) (levels), ``block_done``
