@@ -150,7 +150,9 @@ Registers
 ~~~~~~~~~
 
 Addresses count 32-bit registers. Unlisted addresses read as 0 and ignore
-writes. Unlisted bits read as 0.
+writes. Unlisted bits read as 0. The reset values of the gains are those under
+which the reference model's test channel is acquired and tracked (32 acquisition
+blocks); ``MU_ACQ`` below 8 makes the training diverge on it.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +179,7 @@ writes. Unlisted bits read as 0.
      - 
      - 9:4 ``ACQ_BLOCKS``
      - RW
-     - 16
+     - 32
      - blocks in one acquisition, 1 to 63; 0 acts as 1
    * - 0x02
      - ``MASK``
@@ -189,49 +191,49 @@ writes. Unlisted bits read as 0.
      - ``GAIN0``
      - 5:0 ``COMB_SHIFT``
      - RW
-     - 24
+     - 12
      - right shift of the combined sum before the DFE
    * - 
      - 
      - 12:8 ``ACQ_SHIFT``
      - RW
-     - 6
+     - 8
      - shift of the acquisition correlation
    * - 
      - 
      - 20:16 ``MU_EST``
      - RW
-     - 8
+     - 9
      - block-LMS step of the estimates in tracking
    * - 
      - 
      - 28:24 ``MU_ACQ``
      - RW
-     - 5
+     - 8
      - block-LMS step of the estimates in the training blocks of an acquisition
    * - 0x04
      - ``GAIN1``
      - 4:0 ``MU_FF``
      - RW
-     - 10
+     - 7
      - LMS step of the feedforward taps
    * - 
      - 
      - 12:8 ``MU_FB``
      - RW
-     - 10
+     - 11
      - LMS step of the feedback taps
    * - 
      - 
      - 20:16 ``KP_SHIFT``
      - RW
-     - 8
+     - 2
      - PLL proportional gain shift
    * - 
      - 
      - 28:24 ``KI_SHIFT``
      - RW
-     - 16
+     - 7
      - PLL integral gain shift
    * - 0x05
      - ``STATUS``
@@ -344,17 +346,21 @@ synchronizer on its own clock, bypassed when ``test_mode`` is 1.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low while the core domain is in reset
-and until its synchronizer releases it, two ``core_clk`` cycles after
-``core_rst_n`` rises. ``reg_ack`` is low while ``reg_rst_n`` is low and until its
+and until its synchronizer releases it. ``s_axis_tready`` rises on the third
+``core_clk`` edge after ``core_rst_n`` rises. ``reg_ack`` is low while ``reg_rst_n`` is low and until its
 synchronizer releases. A request made while the core domain is in reset waits and
 is performed after the core reset ends. A transfer may be offered in the first
 cycle after either reset ends, and completes when the port becomes ready.
 
 An access cut by either reset completes whole or not at all. A core reset after
-the access was performed leaves ``reg_ack`` and the host's handshake untouched,
-because the reg_clk side has already dropped its request and holds ``reg_ack``
-until ``reg_req`` falls. A core reset before the access was performed delays it
-until the reset ends, and it is then performed once into the reset registers. A
+the acknowledge has reached the reg_clk side leaves ``reg_ack`` and the host's
+handshake untouched, because the reg_clk side has already dropped its request
+and holds ``reg_ack`` until ``reg_req`` falls. A core reset before that delays
+the access until the reset ends, and it is then performed once into the reset
+registers. After a core reset the core side ignores the request for 7 core
+cycles, so that a request that the reg_clk side is about to drop is never
+performed a second time. This margin holds for ``reg_clk`` periods up to about
+40 ns. A
 register reset cuts the handshake. The core then finishes its side, so the
 access is performed once or not at all, and the next access starts only after the
 core's acknowledge has fallen.

@@ -199,7 +199,12 @@ each element's estimate, and since every element sees the same probe the
 conjugate combine adds those errors coherently. The reference model measured
 -8.2 dB of combined signal to interference after a two-block correlation and
 -0.8 dB after fifteen, which the DFE cannot equalize. The training blocks turn
-the correlation into a probe-directed block LMS that converges in a few blocks.
+the correlation into a probe-directed block LMS. Each training block adds only 8
+probe symbols per tap phase against 128 taps, so the estimate error falls by
+about a quarter of a decibel a block. On the reference model's test channel 32
+acquisition blocks left the tracking blocks at a symbol error rate of 0.2%
+without and 0.7% with the 0.13 rad per block carrier offset, and 24 blocks left
+4%.
 
 The probe is PRBS15. The generator state ``s[14:0]`` starts at all ones at each
 acquisition start. Each step outputs ``b = s[14] ^ s[13]`` and shifts
