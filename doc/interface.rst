@@ -107,9 +107,13 @@ high half, and ``s_axis_tlast`` marks beat 11. Samples are two per symbol.
 empties when the instant is written into the delay lines. While the mode is idle
 that happens two cycles after the instant is complete. While blocks run it
 happens after each combine sweep, and the front end must expect
-``s_axis_tready`` to stay low for up to 17,600 core cycles at 12 lanes (34,700 at
-6 lanes), counted from the beat that filled the buffer to the first beat accepted
+``s_axis_tready`` to stay low for up to 34,700 core cycles at 6 lanes (17,600 at
+12 lanes), counted from the beat that filled the buffer to the first beat accepted
 after it. Over a block the block takes exactly 16 instants (192 beats).
+
+With a source that always has a beat ready, a tracking block takes at most 52,000
+core cycles at 6 lanes and 26,000 at 12 lanes, that is 19.6 or 39 ksymbol/s. The
+lane count is a build parameter and ``CONFIG.LANES`` reports it.
 
 Framing. The block counts beats from 0 after reset and after every error. A beat
 with ``s_axis_tlast`` high before beat 11 ends the instant early. A beat 11 without
@@ -277,6 +281,12 @@ blocks); ``MU_ACQ`` below 8 makes the training diverge on it.
      - RO
      - 0
      - PLL frequency word ``FR``
+   * - 0x08
+     - ``CONFIG``
+     - 4:0 ``LANES``
+     - RO
+     - 6
+     - MAC lanes built (6 or 12), which set the block period and the input bound
 
 Operation
 ---------

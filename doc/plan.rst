@@ -46,6 +46,45 @@ Sizes and names
    * - clocks
      - ``core_clk`` 7.843 ns, ``reg_clk`` 31.25 ns, ``test_clk`` 40 ns on both clock ports in the test modes
 
+Size
+----
+
+The lanes set the size. The first synthesis of the whole design at the slow
+corner gave the counts below (synthesis of the RTL as first written, with the
+functional constraints; logic cells leave out buffers and ties).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - logic cells
+     - registers
+     - cell area
+     - block period
+   * - 12
+     - 157,154
+     - 149,147
+     - 22,413
+     - 2.35 mm2
+     - 24,880 cycles
+   * - 6
+     - 97,728
+     - 92,408
+     - 15,550
+     - 1.52 mm2
+     - 49,530 cycles
+
+A lane came out at about 9,200 cells, not the 6,000 that the first estimate
+allowed, because its error store, operand selects and 44-bit accumulators cost as
+much again as the four 16x16 multipliers. Six lanes come nearest the planned
+110,000 cells, so ``LANES`` is 6 and the planned size is about 98,000 cells and
+1.5 mm2 of standard cells. At 12 lanes the block would also pass the 150,000
+synthesized cells that one sign-off level of this size fits on the build machine.
+Six lanes run at half the rate, 19.6 ksymbol/s, which the requirements accept.
+The specification's throughput goal of 26,000 cycles a block is stated for 12
+lanes and stays open for this build.
+
 Numbers
 -------
 

@@ -131,7 +131,7 @@ def gain1(mu_ff, mu_fb, kp_shift, ki_shift):
 class Case:
     """Script, stimulus and expected symbols, built in step with the model."""
 
-    def __init__(self, name, lanes=12):
+    def __init__(self, name, lanes=6):
         self.name = name
         self.rx = m.Receiver(lanes=lanes)
         self.script = []
@@ -286,7 +286,7 @@ def begin(case, scenario, acq_blocks, mask=m.MASK_RESET, ctrl_acq=None):
 
 # CASES
 
-def case_workload(lanes=12):
+def case_workload(lanes=6):
     # The decisions are right only after a full acquisition, so this case runs
     # about 0.9 million cycles, far longer than the others.
     acq_blocks, track_blocks = ACQ_BLOCKS, 4
@@ -316,7 +316,7 @@ def case_workload(lanes=12):
     return case
 
 
-def case_regs(lanes=12):
+def case_regs(lanes=6):
     case = Case("regs", lanes)
     rx = case.rx
 
@@ -329,7 +329,8 @@ def case_regs(lanes=12):
     case.read(m.ADDR_STATUS, 0)
     case.read(m.ADDR_BLOCKS, 0)
     case.read(m.ADDR_PLL_FREQ, 0)
-    for addr in (0x08, 0x0F, 0x10, 0x55, 0x80, 0xFF):
+    case.read(m.ADDR_CONFIG, lanes)
+    for addr in (0x09, 0x0F, 0x10, 0x55, 0x80, 0xFF):
         case.read(addr, 0)
 
     # every RW field, with the ring empty so that no block can start
@@ -431,7 +432,7 @@ def case_regs(lanes=12):
     return case
 
 
-def case_framing(lanes=12):
+def case_framing(lanes=6):
     acq_blocks, track_blocks = 2, 4
     scenario = scenario_for(303, acq_blocks, track_blocks)
     first_track = scenario.fill + 16 * acq_blocks
@@ -467,7 +468,7 @@ def case_framing(lanes=12):
     return case
 
 
-def case_backpressure(lanes=12):
+def case_backpressure(lanes=6):
     acq_blocks, track_blocks = 1, 5
     scenario = scenario_for(404, acq_blocks, track_blocks)
     case = Case("backpressure", lanes)
@@ -497,7 +498,7 @@ def case_backpressure(lanes=12):
     return case
 
 
-def case_acquire(lanes=12):
+def case_acquire(lanes=6):
     # Four acquisition blocks fit the case length but are too few to converge.
     acq_blocks, track_blocks = 4, 3
     scenario = scenario_for(505, acq_blocks, track_blocks, offset_per_block=0.13)
@@ -519,7 +520,7 @@ def case_acquire(lanes=12):
     return case
 
 
-def case_mask(lanes=12):
+def case_mask(lanes=6):
     acq_blocks, track_blocks = 2, 4
     mask = m.MASK_RESET & ~((1 << 1) | (1 << 6) | (1 << 11) | (0xF << 16) | (1 << 23))
     scenario = scenario_for(606, acq_blocks, track_blocks)
@@ -544,7 +545,7 @@ def case_mask(lanes=12):
     return case
 
 
-def case_short(lanes=12):
+def case_short(lanes=6):
     acq_blocks, track_blocks = 2, 1
     scenario = scenario_for(707, acq_blocks, track_blocks)
     case = Case("short", lanes)
@@ -571,7 +572,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    parser.add_argument("--lanes", type=int, default=12, choices=(6, 12))
+    parser.add_argument("--lanes", type=int, default=6, choices=(6, 12))
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
     for name in args.cases:

@@ -26,6 +26,7 @@ ADDR_GAIN1 = 0x04
 ADDR_STATUS = 0x05
 ADDR_BLOCKS = 0x06
 ADDR_PLL_FREQ = 0x07
+ADDR_CONFIG = 0x08
 
 ID_VALUE = 0x50504331
 CTRL_RESET = 0x200
@@ -317,6 +318,8 @@ class Receiver:
             return self.blocks
         if addr == ADDR_PLL_FREQ:
             return self.dfe.freq
+        if addr == ADDR_CONFIG:
+            return self.lanes
         return 0
 
     def write(self, addr, data):

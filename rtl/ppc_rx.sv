@@ -1,6 +1,6 @@
 // Phase-conjugation array receiver for 24 hydrophones.
 module ppc_rx #(
-  parameter int LANES = 12
+  parameter int LANES = 6
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -91,7 +91,9 @@ module ppc_rx #(
     .acc_rdata  (acc_rdata)
   );
 
-  reg_file u_reg_file (
+  reg_file #(
+    .LANES (LANES)
+  ) u_reg_file (
     .clk          (core_clk),
     .rst_n        (core_rst),
     .acc_valid    (acc_valid),

@@ -1,5 +1,7 @@
 // Control and status registers of the core domain.
-module reg_file (
+module reg_file #(
+  parameter int LANES = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        acc_valid,
@@ -37,6 +39,7 @@ module reg_file (
   localparam logic [7:0]  ADDR_STATUS   = 8'h05;
   localparam logic [7:0]  ADDR_BLOCKS   = 8'h06;
   localparam logic [7:0]  ADDR_PLL_FREQ = 8'h07;
+  localparam logic [7:0]  ADDR_CONFIG   = 8'h08;
 
   localparam logic [31:0] BLOCK_ID      = 32'h5050_4331;
   localparam logic [1:0]  MODE_TRACK    = 2'd2;
@@ -145,6 +148,7 @@ module reg_file (
       ADDR_STATUS:   acc_rdata = {26'd0, active_mode, ring_full, framing, overflow, acquired};
       ADDR_BLOCKS:   acc_rdata = blocks;
       ADDR_PLL_FREQ: acc_rdata = pll_freq;
+      ADDR_CONFIG:   acc_rdata = 32'(LANES);
       default:       acc_rdata = 32'd0;
     endcase
   end
