@@ -57,7 +57,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +seed=1",
+      "+test=regs +seed=1",
+      "+test=framing +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=acquire +seed=1",
+      "+test=mask +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=reg_reset +seed=1",
+      "+test=both_resets +seed=1",
+      "+test=reset_min +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -287,9 +287,10 @@ def begin(case, scenario, acq_blocks, mask=m.MASK_RESET, ctrl_acq=None):
 # CASES
 
 def case_workload(lanes=6):
-    # The decisions are right only after a full acquisition, so this case runs
-    # about 0.9 million cycles, far longer than the others.
-    acq_blocks, track_blocks = ACQ_BLOCKS, 4
+    # Three acquisition blocks keep the run short enough for netlist
+    # simulation. The decisions are then mostly wrong, but every datapath
+    # toggles as in steady tracking; check_algorithm.py covers convergence.
+    acq_blocks, track_blocks = 3, 4
     scenario = scenario_for(101, acq_blocks, track_blocks)
     case = Case("workload", lanes)
     case.stim = scenario.beats(0, scenario.instants)
@@ -513,7 +514,8 @@ def case_acquire(lanes=6):
         case.start()
         case.combine()
         if index == track_blocks - 1:
-            case.command(OP_MARK, 100)
+            case.command(OP_WAIT_BLOCKS, track_blocks)
+            case.command(OP_WAIT, 100)
             case.read(m.ADDR_PLL_FREQ)
             case.read(m.ADDR_BLOCKS, acq_blocks + track_blocks - 1)
         case.finish()

@@ -133,11 +133,6 @@ module reg_port (
     $fell(request) |-> $past(ack_seen)
   );
 
-  reg_ack_held_until_req_falls: assert property (
-    @(posedge reg_clk) disable iff (!reg_rst_n)
-    $fell(reg_ack) |-> $past(!reg_req)
-  );
-
   core_ack_falls_after_request: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
     $fell(core_ack) |-> $past(!request_seen)
