@@ -85,23 +85,45 @@ module ppc_rx_tb;
   logic [31:0] reg_rdata;
   logic [7:0]  scan_out;
 
+  // PIN DRIVERS
+  // Clocked inputs reach the pins 1 ns after the bench sets them on a clock
+  // edge. A netlist or a Yosys-read design may see its clock a delta later
+  // than the bench, and would otherwise take the new value on the same edge.
+  logic [63:0] s_axis_tdata_pin;
+  logic        s_axis_tvalid_pin;
+  logic        s_axis_tlast_pin;
+  logic        m_axis_tready_pin;
+  logic        reg_req_pin;
+  logic        reg_we_pin;
+  logic [7:0]  reg_addr_pin;
+  logic [31:0] reg_wdata_pin;
+
+  assign #1 s_axis_tdata_pin = s_axis_tdata;
+  assign #1 s_axis_tvalid_pin = s_axis_tvalid;
+  assign #1 s_axis_tlast_pin = s_axis_tlast;
+  assign #1 m_axis_tready_pin = m_axis_tready;
+  assign #1 reg_req_pin = reg_req;
+  assign #1 reg_we_pin = reg_we;
+  assign #1 reg_addr_pin = reg_addr;
+  assign #1 reg_wdata_pin = reg_wdata;
+
   ppc_rx dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tdata  (s_axis_tdata_pin),
+    .s_axis_tvalid (s_axis_tvalid_pin),
+    .s_axis_tlast  (s_axis_tlast_pin),
     .s_axis_tready (s_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tready (m_axis_tready),
+    .m_axis_tready (m_axis_tready_pin),
     .reg_clk       (reg_clk),
     .reg_rst_n     (reg_rst_n),
-    .reg_req       (reg_req),
-    .reg_we        (reg_we),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .reg_req       (reg_req_pin),
+    .reg_we        (reg_we_pin),
+    .reg_addr      (reg_addr_pin),
+    .reg_wdata     (reg_wdata_pin),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
@@ -425,7 +447,7 @@ module ppc_rx_tb;
           fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", seen_rdata, reg_rdata));
       end
     end
-    seen_req = reg_req;
+    seen_req = reg_req_pin;
     seen_ack = reg_ack === 1'b1;
     seen_rdata = reg_rdata;
     reg_edges_since_release = !reg_rst_n ? 0 :
