@@ -66,7 +66,9 @@
       "+test=core_reset +seed=1",
       "+test=reg_reset +seed=1",
       "+test=both_resets +seed=1",
-      "+test=reset_min +seed=1"
+      "+test=reset_min +seed=1",
+      "+test=saturate +seed=1",
+      "+test=reacquire +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

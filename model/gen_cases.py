@@ -241,6 +241,19 @@ def missing_last(tail, seed):
     return [(word, index == m.BEATS + tail - 1) for index, word in enumerate(words)]
 
 
+def full_scale(instants, seed):
+    """Whole instants whose every component is -32768 or 32767."""
+    rng = np.random.default_rng(seed)
+    values = np.where(rng.integers(0, 2, size=(instants, m.ELEMENTS, 2)) == 1, -32768, 32767)
+    beats = []
+    for n in range(instants):
+        for j in range(m.BEATS):
+            low = m.pack_word(int(values[n, 2 * j, 0]), int(values[n, 2 * j, 1]))
+            high = m.pack_word(int(values[n, 2 * j + 1, 0]), int(values[n, 2 * j + 1, 1]))
+            beats.append(((high << 32) | low, j == m.BEATS - 1))
+    return beats
+
+
 # SETTINGS
 
 # The training LMS gains about 0.2 dB of estimate per block, so an acquisition
@@ -361,11 +374,24 @@ def case_regs(lanes=6):
     case.read(m.ADDR_STATUS, m.STATUS_FRAMING)
     case.write(m.ADDR_STATUS, m.STATUS_OVERFLOW)
     case.read(m.ADDR_STATUS, m.STATUS_FRAMING)
+    for addr, data in ((m.ADDR_MASK, m.MASK_RESET), (m.ADDR_CTRL, 0x207), (m.ADDR_ID, 0x6), (0x09, 0xFFFFFFFF)):
+        case.write(addr, data)
+    case.read(m.ADDR_STATUS, m.STATUS_FRAMING)
     case.write(m.ADDR_STATUS, m.STATUS_FRAMING)
     case.read(m.ADDR_STATUS, 0)
 
+    # RING_FULL comes with the 256th instant, and a mode written before
+    # that starts no block
+    case.fill((m.RING - 1) * m.BEATS)
+    case.read(m.ADDR_STATUS, 0)
+    case.write(m.ADDR_CTRL, m.MODE_TRACK)
+    case.command(OP_WAIT, 200)
+    case.read(m.ADDR_STATUS, 0)
+    case.read(m.ADDR_BLOCKS, 0)
+    case.write(m.ADDR_CTRL, m.CTRL_RESET)
+
     # fill, then mode 3 acts as idle
-    case.fill(scenario.fill * m.BEATS)
+    case.fill((scenario.fill - m.RING + 1) * m.BEATS)
     case.read(m.ADDR_STATUS, m.STATUS_RING_FULL)
     case.write(m.ADDR_CTRL, 0x03)
     case.command(OP_WAIT, 200)
@@ -489,6 +515,9 @@ def case_backpressure(lanes=6):
     case.command(OP_WAIT, 200)
     case.command(OP_TREADY, 1)
     case.read(m.ADDR_STATUS, m.STATUS_OVERFLOW, m.STATUS_OVERFLOW)
+    for addr, data in ((m.ADDR_MASK, m.MASK_RESET), (m.ADDR_ID, 0xFFFFFFFF), (0x09, 0x6)):
+        case.write(addr, data)
+    case.read(m.ADDR_STATUS, m.STATUS_OVERFLOW, m.STATUS_OVERFLOW)
     case.write(m.ADDR_STATUS, m.STATUS_OVERFLOW)
     case.read(m.ADDR_STATUS, 0, m.STATUS_OVERFLOW)
     case.combine()
@@ -560,6 +589,102 @@ def case_short(lanes=6):
     return case
 
 
+def case_saturate(lanes=6):
+    # Full-scale samples with the combine, estimate and DFE shifts at 0
+    # saturate the combined output, the estimates, the predict errors, z, e
+    # and the DFE taps. With z in the corners the phase detector gives almost
+    # nothing in tracking, so the phase turns at the frequency that the
+    # training block left. From this seed it falls by one to three table
+    # entries a symbol, through all of quadrant 3 and into quadrant 2.
+    acq_blocks, track_blocks = 2, 5
+    case = Case("saturate", lanes)
+    case.stim = full_scale(m.RING + 16 * (acq_blocks + track_blocks) - 1, 829)
+    case.write(m.ADDR_GAIN0, gain0(0, 0, 0, 0))
+    case.write(m.ADDR_GAIN1, gain1(0, 0, 3, 4))
+    case.write(m.ADDR_CTRL, acq_blocks << 4)
+    case.fill(m.RING * m.BEATS)
+    case.read(m.ADDR_STATUS, m.STATUS_RING_FULL, 0x3F)
+    case.write(m.ADDR_CTRL, (acq_blocks << 4) | m.MODE_ACQUIRE)
+    case.start()
+    case.credit_rest()
+
+    case.combine()
+    case.finish()
+    for _ in range(acq_blocks - 1):
+        case.block()
+    for index in range(track_blocks):
+        case.start()
+        case.combine()
+        case.command(OP_WAIT_BLOCKS, index + 1)
+        case.command(OP_WAIT, 100)
+        case.read(m.ADDR_PLL_FREQ)
+        case.finish()
+    return case
+
+
+def case_reacquire(lanes=6):
+    # One correlation block, tracking, a second acquisition of two blocks,
+    # tracking, then idle and a restart. The training block follows a
+    # tracking block, so it must still give no symbols.
+    acq_blocks, reacq_blocks, gap = 1, 2, 24
+    scenario = Scenario(909, FILL, FILL + 16 * 6 + gap - 1, acq_blocks)
+    case = Case("reacquire", lanes)
+    case.stim = scenario.beats(0, scenario.instants)
+    g0, g1 = gains_for(scenario)
+    case.write(m.ADDR_GAIN0, g0)
+    case.write(m.ADDR_GAIN1, g1)
+    case.write(m.ADDR_CTRL, acq_blocks << 4)
+    case.fill(scenario.fill * m.BEATS)
+    case.write(m.ADDR_CTRL, (acq_blocks << 4) | m.MODE_ACQUIRE)
+    case.start()
+    case.scenario = scenario
+
+    # enough for five blocks and a gap that only idle can take
+    case.credit((16 * 5 + gap) * m.BEATS)
+    case.combine()
+    case.finish()
+
+    case.start()
+    case.combine()
+    case.command(OP_WAIT_BLOCKS, 1)
+    case.command(OP_WAIT, 50)
+    case.read(m.ADDR_STATUS, m.STATUS_ACQUIRED | m.STATUS_RING_FULL | (m.MODE_TRACK << 4))
+    case.write(m.ADDR_CTRL, (reacq_blocks << 4) | m.MODE_ACQUIRE)
+    case.finish()
+
+    # second acquisition
+    case.start()
+    case.poll(m.ADDR_STATUS, m.MODE_ACQUIRE << 4, 0x30, POLL_TIMEOUT)
+    case.read(m.ADDR_STATUS, m.STATUS_RING_FULL | (m.MODE_ACQUIRE << 4))
+    case.combine()
+    case.finish()
+    case.block()
+
+    # tracking again, then idle while the block runs
+    case.start()
+    case.combine()
+    case.command(OP_WAIT_BLOCKS, 2)
+    case.command(OP_WAIT, 50)
+    case.read(m.ADDR_CTRL, (reacq_blocks << 4) | m.MODE_TRACK)
+    case.read(m.ADDR_STATUS, m.STATUS_ACQUIRED | m.STATUS_RING_FULL | (m.MODE_TRACK << 4))
+    case.write(m.ADDR_CTRL, reacq_blocks << 4)
+    case.finish()
+    assert case.start() == m.MODE_IDLE
+    case.command(OP_WAIT_SENT)
+    case.command(OP_WAIT, 20)
+    case.read(m.ADDR_STATUS, m.STATUS_ACQUIRED | m.STATUS_RING_FULL)
+    case.read(m.ADDR_BLOCKS, 5)
+
+    # restart from idle on the newest instant
+    case.write(m.ADDR_CTRL, (reacq_blocks << 4) | m.MODE_TRACK)
+    case.start()
+    assert case.rx.w0 == scenario.fill - 1 + 16 * 5 + gap
+    case.credit_rest()
+    case.combine()
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "regs": case_regs,
@@ -568,6 +693,8 @@ CASES = {
     "acquire": case_acquire,
     "mask": case_mask,
     "short": case_short,
+    "saturate": case_saturate,
+    "reacquire": case_reacquire,
 }
 
 

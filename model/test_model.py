@@ -112,6 +112,29 @@ def test_framing_drops_bad_instants():
 
 # REGISTERS
 
+def test_ring_full_at_256th_instant():
+    _, beats = random_stream(4, 256)
+    rx = m.Receiver()
+    rx.send(beats[:255 * m.BEATS])
+    assert rx.read(m.ADDR_STATUS) == 0
+    rx.write(m.ADDR_CTRL, m.MODE_TRACK)
+    with pytest.raises(m.StimulusShort):
+        rx.start_block()
+    rx.send(beats[255 * m.BEATS:])
+    assert rx.read(m.ADDR_STATUS) == m.STATUS_RING_FULL
+
+
+def test_only_status_writes_clear_sticky_bits():
+    rx = m.Receiver()
+    rx.status = m.STATUS_OVERFLOW | m.STATUS_FRAMING
+    for addr in (m.ADDR_ID, m.ADDR_CTRL, m.ADDR_MASK, m.ADDR_GAIN0, m.ADDR_GAIN1,
+                 m.ADDR_BLOCKS, m.ADDR_PLL_FREQ, m.ADDR_CONFIG, 0x09, 0xFF):
+        rx.write(addr, 0x6)
+    assert rx.read(m.ADDR_STATUS) == m.STATUS_OVERFLOW | m.STATUS_FRAMING
+    rx.write(m.ADDR_STATUS, m.STATUS_OVERFLOW)
+    assert rx.read(m.ADDR_STATUS) == m.STATUS_FRAMING
+
+
 def test_register_reset_and_fields():
     rx = m.Receiver()
     assert rx.read(m.ADDR_ID) == 0x50504331
@@ -410,3 +433,81 @@ def test_writes_take_effect_at_next_block():
     rx.write(m.ADDR_GAIN1, 0)
     rx.write(m.ADDR_MASK, 0)
     assert rx.work == before
+
+
+# SATURATION AND PHASE SWEEP
+
+def test_saturate_case_clips_and_sweeps_the_table(monkeypatch):
+    phases = []
+    training_errors = []
+    symbol = m.Dfe.symbol
+
+    def recorded(self, mu_ff, mu_fb, kp_shift, ki_shift, reference=None):
+        result = symbol(self, mu_ff, mu_fb, kp_shift, ki_shift, reference)
+        phases.append(self.phase)
+        if reference is not None:
+            z, d = result[0], m.decision_value(reference)
+            training_errors.extend((d[0] - z[0], d[1] - z[1]))
+        return result
+
+    monkeypatch.setattr(m.Dfe, "symbol", recorded)
+    case = gen_cases.case_saturate()
+    rx = case.rx
+    assert len(case.expect) == 5 * m.SYMBOLS
+
+    # combined output, estimates, taps and soft symbols at full scale
+    assert {y for y in rx.last_outputs for y in y} <= {-32768, 32767}
+    assert np.isin(rx.est_i, (-32768, 32767)).mean() > 0.8
+    assert any(abs(value) == 32767 for tap in rx.dfe.fb[1:] for value in tap)
+    soft = [m.unpack_word(word) for word in case.expect]
+    assert any(-32768 in z and 32767 in z for z in soft)
+    assert max(training_errors) > 32767 and min(training_errors) < -32768
+
+    # The other cases keep the phase near 0, which reads entries 0 to 7 and 57 to 64.
+    entries = set(range(8)) | set(range(57, 65))
+    for phase in phases:
+        position = (phase >> 24) & 63
+        entries |= {position, 64 - position}
+    assert entries == set(range(65))
+    assert {phase >> 30 for phase in phases} == {0, 2, 3}
+
+
+# SECOND ACQUISITION AND RESTART
+
+def test_reacquire_case():
+    case = gen_cases.case_reacquire()
+    rx = case.rx
+    assert len(case.expect) == 3 * m.SYMBOLS
+    assert rx.blocks == 6
+    assert rx.read(m.ADDR_CTRL) == (2 << 4) | m.MODE_TRACK
+    assert rx.read(m.ADDR_STATUS) == m.STATUS_ACQUIRED | m.STATUS_RING_FULL | (m.MODE_TRACK << 4)
+
+
+def test_training_after_tracking_gives_no_symbols():
+    rx = start_acquisition(17, 1)
+    rx.combine()
+    rx.finish_block()
+    assert rx.start_block() == m.MODE_TRACK
+    assert len(rx.combine()) == m.SYMBOLS
+    rx.finish_block()
+    rx.write(m.ADDR_CTRL, (2 << 4) | m.MODE_ACQUIRE)
+    rx.start_block()
+    assert rx.first_acq and rx.read(m.ADDR_STATUS) & m.STATUS_ACQUIRED == 0
+    rx.combine()
+    rx.finish_block()
+    rx.start_block()
+    assert rx.training
+    assert rx.combine() == []
+    assert len(rx.last_decisions) == m.SYMBOLS
+
+
+def test_restart_from_idle_takes_newest_instant():
+    rx = start_acquisition(18, 1)
+    rx.combine()
+    rx.finish_block()
+    rx.write(m.ADDR_CTRL, 0)
+    assert rx.start_block() == m.MODE_IDLE
+    assert rx.active == m.MODE_IDLE and rx.ring_count == 380
+    rx.write(m.ADDR_CTRL, m.MODE_TRACK)
+    rx.start_block()
+    assert rx.w0 == 379 and rx.after_idle

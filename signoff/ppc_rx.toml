@@ -103,3 +103,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in by the layout flow; functional mode holds scan_en and test_mode low"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "block_sequencer"
+text = ["default: state <= IDLE;"]
+reason = "the state register only ever holds the eleven codes of state_t, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "pll"
+text = ["default: quarter_sine"]
+reason = "the table is indexed by the phase position or by 64 minus it, so the index stays within 0 to 64"

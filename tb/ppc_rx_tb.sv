@@ -84,6 +84,7 @@ module ppc_rx_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic [7:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   // PIN DRIVERS
   // Clocked inputs reach the pins 1 ns after the bench sets them on a clock
@@ -127,7 +128,7 @@ module ppc_rx_tb;
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -320,6 +321,10 @@ module ppc_rx_tb;
   endfunction
 
   // CORE CLOCK SIDE
+  // With test_mode at 1 the synchronizers are bypassed, and the edge counts
+  // that the reset checks expect become 0 and 1.
+  int          sync_edges = SYNC_EDGES;
+  int          ready_edge = READY_EDGE;
   int          core_edges_since_release = 0;
   logic        held_valid = 1'b0;
   logic        held_ready = 1'b0;
@@ -333,7 +338,7 @@ module ppc_rx_tb;
 
     core_cycle++;
     last_core_posedge = $realtime;
-    core_in_reset = !core_rst_n || core_edges_since_release < SYNC_EDGES;
+    core_in_reset = !core_rst_n || core_edges_since_release < sync_edges;
 
     // stream levels around a core reset
     if (checks_on && core_in_reset) begin
@@ -342,16 +347,16 @@ module ppc_rx_tb;
       if (m_axis_tvalid !== 1'b0)
         fail("m_axis_tvalid is not low while the core is in reset");
     end
-    if (checks_on && core_rst_n && core_edges_since_release < READY_EDGE && s_axis_tready !== 1'b0)
-      fail($sformatf("s_axis_tready high before edge %0d after core reset", READY_EDGE));
-    if (checks_on && core_rst_n && core_edges_since_release == READY_EDGE && s_axis_tready !== 1'b1)
-      fail($sformatf("s_axis_tready did not rise on edge %0d after core reset", READY_EDGE));
+    if (checks_on && core_rst_n && core_edges_since_release < ready_edge && s_axis_tready !== 1'b0)
+      fail($sformatf("s_axis_tready high before edge %0d after core reset", ready_edge));
+    if (checks_on && core_rst_n && core_edges_since_release == ready_edge && s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready did not rise on edge %0d after core reset", ready_edge));
 
     // symbol stream
     if (checks_on && !core_in_reset) begin
       if ($isunknown(m_axis_tvalid) || $isunknown(s_axis_tready))
         fail("unknown value on m_axis_tvalid or s_axis_tready");
-      if (core_edges_since_release > SYNC_EDGES && held_valid && !held_ready &&
+      if (core_edges_since_release > sync_edges && held_valid && !held_ready &&
           (m_axis_tvalid !== 1'b1 || m_axis_tlast !== held_last || m_axis_tdata !== held_data))
         fail($sformatf("m_axis changed while stalled: tvalid %b tlast %b tdata %h, held %b %h",
                        m_axis_tvalid, m_axis_tlast, m_axis_tdata, held_last, held_data));
@@ -431,7 +436,7 @@ module ppc_rx_tb;
   always @(posedge reg_clk) begin : reg_side
     last_reg_posedge = $realtime;
     if (checks_on) begin
-      if (!reg_rst_n || reg_edges_since_release < SYNC_EDGES) begin
+      if (!reg_rst_n || reg_edges_since_release < sync_edges) begin
         if (reg_ack !== 1'b0)
           fail("reg_ack is not low while the register port is in reset");
       end else begin
@@ -1158,6 +1163,22 @@ module ppc_rx_tb;
       end
     join
     check_reset_values(8'hFF, "after both resets at minimum length");
+
+    // both resets again with the synchronizers bypassed
+    // Registers are checked only after test_mode is back at 0, because the
+    // function in test mode is not specified. Both synchronizers have long
+    // released by then, so the switch makes no reset edge.
+    reg_write(ADDR_MASK, pick_value(ADDR_MASK, reset_value(ADDR_MASK)));
+    test_mode = 1'b1;
+    sync_edges = 0;
+    ready_edge = 1;
+    wait_core(random_range(4, 40));
+    both_resets_pulse(CORE_RESET_MIN, REG_RESET_MIN);
+    wait_core(16);
+    test_mode = 1'b0;
+    sync_edges = SYNC_EDGES;
+    ready_edge = READY_EDGE;
+    check_reset_values(8'hFF, "after both resets with test_mode at 1");
     run_case("short");
     report_port_phases();
   endtask
