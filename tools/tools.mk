@@ -4,8 +4,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # PLACE AND ROUTE
 PNR ?= laypnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
+PNR_HOOKS := tools/hooks
 
 # SIMULATION AND EQUIVALENCE
 SIM ?= poppy

@@ -1,0 +1,58 @@
+# KIT MODELS
+CHECKS ?= $(BUILD)/checks
+KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Four states, no delays and no timing checks.
+SIM_RUN = $(SIM) sim --top $(1) -nospecify --timescale 1ns/1ps
+
+# LAST LAYOUT NETLIST
+# A stage that leaves a database and no netlist gets one in $(CHECKS).
+LAYOUT_STAGES := place cts route final
+LAYOUT_STAGE ?= $(lastword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb $(BUILD)/$(stage).v),$(stage))))
+LAYOUT_NETLIST ?= $(if $(wildcard $(BUILD)/$(LAYOUT_STAGE).v),$(BUILD)/$(LAYOUT_STAGE).v,$(CHECKS)/$(LAYOUT_STAGE).v)
+
+# SCAN SHIFT
+SCAN_NETLIST ?= $(LAYOUT_NETLIST)
+SCAN_DIR = $(CHECKS)/scan/$(basename $(notdir $(SCAN_NETLIST)))
+
+.PHONY: scan
+scan: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift $(SCAN_NETLIST) $(SCAN_DIR) --models $(CELL_MODELS); trace=$$?; \
+	  $(call SIM_RUN,scan_shift_tb) -f $(SCAN_DIR)/chains.f tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) \
+	    > $(SCAN_DIR)/sim.log 2>&1; sim=$$?; \
+	  grep -h '^chain\|BENCH\|ERROR\|[Ee]rror:' $(SCAN_DIR)/sim.log | head -24; \
+	  echo "scan: $(SCAN_NETLIST) trace exit $$trace, simulation exit $$sim"; \
+	  test $$trace -eq 0 && test $$sim -eq 0
+
+# FOUR-STATE RESET
+XCHECK_RTL ?= $(RTL)
+XCHECK_NETLIST ?= $(BUILD)/synth.v
+XCHECK_DIR = $(CHECKS)/xcheck
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@mkdir -p $(XCHECK_DIR)
+	$(call SIM_RUN,xcheck_tb) tb/xcheck_tb.sv $(XCHECK_RTL) $(CELL_MODELS) > $(XCHECK_DIR)/rtl.log 2>&1; status=$$?; \
+	  grep -h 'xcheck:\|BENCH\|ERROR\|[Ee]rror:' $(XCHECK_DIR)/rtl.log | head -12; \
+	  echo "xcheck: RTL exit $$status"; exit $$status
+
+# The netlist is not a prerequisite, so that this check never starts synthesis.
+xcheck-netlist:
+	@mkdir -p $(XCHECK_DIR)
+	@test -f $(XCHECK_NETLIST) || { echo "xcheck: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	$(call SIM_RUN,xcheck_tb) tb/xcheck_tb.sv $(XCHECK_NETLIST) $(CELL_MODELS) > $(XCHECK_DIR)/netlist.log 2>&1; status=$$?; \
+	  grep -h 'xcheck:\|BENCH\|ERROR\|[Ee]rror:' $(XCHECK_DIR)/netlist.log | head -12; \
+	  echo "xcheck: $(XCHECK_NETLIST) exit $$status"; exit $$status
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	python3 scripts/ci.py --build $(BUILD) --checks $(CHECKS)
