@@ -9,16 +9,25 @@ SDC_FUNC := constraints/$(DESIGN).func.sdc
 SDC_ALL := $(wildcard constraints/$(DESIGN).*.sdc)
 RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FILES))
 
-FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(BUILD)/synth.v FLOW_SDC=$(SDC_FUNC) \
+FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(BUILD)/synth.v FLOW_SDC=$(SDC_FUNC) FLOW_HOOKS=$(PNR_HOOKS) \
   $(if $(FLOW_CELL_AREA),FLOW_CELL_AREA=$(FLOW_CELL_AREA))
+HOOKS = $(wildcard $(PNR_HOOKS)/*.tcl)
 FLOOR_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl \
   flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/clock_report.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/route.tcl
+FINAL_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/final.tcl flow/clock_report.tcl
 
-.PHONY: synth floorplan place picture FORCE
+.PHONY: synth floorplan place cts route final gds picture FORCE
+.DELETE_ON_ERROR:
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pins.def
 place: $(BUILD)/place.def
+cts: $(BUILD)/cts.def
+route: $(BUILD)/route.def
+final: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
 picture: doc/layout.png
 
 # CONTENT STAMPS
@@ -34,13 +43,25 @@ $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(FILES) $(RTL) tools/synth.tcl tools/tools.mk $(SDC_ALL),$(SYNTH_RUN))
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v $(FLOOR_SCRIPTS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
+	$(call stamp,$(BUILD)/synth.v $(FLOOR_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
 
 $(BUILD)/place.stamp: $(BUILD)/pins.def FORCE
-	$(call stamp,$(BUILD)/pins.def $(PLACE_SCRIPTS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
+	$(call stamp,$(BUILD)/pins.def $(PLACE_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
 
-$(BUILD)/picture.stamp: $(BUILD)/place.def FORCE
-	$(call stamp,$(BUILD)/place.def flow/picture.tcl,)
+$(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
+	$(call stamp,$(BUILD)/place.def $(CTS_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
+
+$(BUILD)/route.stamp: $(BUILD)/cts.def FORCE
+	$(call stamp,$(BUILD)/cts.def $(ROUTE_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
+
+$(BUILD)/final.stamp: $(BUILD)/route.def FORCE
+	$(call stamp,$(BUILD)/route.def $(FINAL_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
+
+$(BUILD)/gds.stamp: $(BUILD)/final.def FORCE
+	$(call stamp,$(BUILD)/final.def flow/merge_gds.py,)
+
+$(BUILD)/picture.stamp: $(BUILD)/final.def FORCE
+	$(call stamp,$(BUILD)/final.def flow/picture.tcl,)
 
 # SYNTHESIS
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -61,7 +82,34 @@ $(BUILD)/place.def: $(BUILD)/place.stamp
 	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/pdn.odb $(PNR_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	@cat $(BUILD)/reports/place_wns.rpt $(BUILD)/reports/place_tns.rpt $(BUILD)/reports/place_area.rpt
 
+# CLOCK TREE
+# The clock report fails the stage where a gate group's skew is over the limit.
+$(BUILD)/cts.def: $(BUILD)/cts.stamp
+	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/place.odb $(PNR_RUN) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/cts.odb FLOW_STAGE=cts $(PNR_RUN) flow/clock_report.tcl > $(BUILD)/cts_clock.log 2>&1 \
+	  || { tail -20 $(BUILD)/cts_clock.log; exit 1; }
+	@cat $(BUILD)/reports/cts_slack.rpt $(BUILD)/reports/cts_hold_cells.rpt
+
+# ROUTING
+$(BUILD)/route.def: $(BUILD)/route.stamp
+	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/cts.odb $(PNR_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@cat $(BUILD)/reports/groute_slack.rpt
+
+# FINAL VIEWS AND EXTRACTED TIMING
+$(BUILD)/final.def: $(BUILD)/final.stamp
+	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/route.odb $(PNR_RUN) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
+	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef FLOW_STAGE=final $(PNR_RUN) flow/clock_report.tcl \
+	  > $(BUILD)/final_clock.log 2>&1 || { tail -20 $(BUILD)/final_clock.log; exit 1; }
+	@cat $(BUILD)/reports/final_slack.rpt
+
+# GDS
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	klayout -zz -r flow/merge_gds.py -rd design_def=$(BUILD)/final.def -rd gds=$@ -rd top=$(DESIGN) \
+	  > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@tail -1 $(BUILD)/gds.log
+
 # PICTURE
 doc/layout.png: $(BUILD)/picture.stamp
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/place.def FLOW_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+include tools/equiv.mk tools/verify.mk

@@ -27,7 +27,7 @@ set width [expr {$aspect_ratio * $height}]
 puts [format "outline: cells %.0f um2 (netlist %.0f), SRAMs %.0f um2, L core %.0f um2, %.1f x %.1f um" \
   $cell_area $netlist_area $ram_area $l_area $width $height]
 if {$width < $min_core_width} {
-  error [format "core width %.1f um is below the %.0f um that rows A and B need; the SRAM arrangement must change" \
+  error [format "core width %.1f um is below the %.0f um that the SRAM columns and channels need" \
     $width $min_core_width]
 }
 

@@ -66,24 +66,24 @@ proc spread {names edge from to} {
 }
 
 set die_top [expr {$core_height + 2 * $die_margin_y}]
-set corner [expr {$die_margin_x + $halo_x}]
 
-# SOUTH: soft symbols, core clock and reset in the gap of row A
-set from [expr {[lindex [box pair0est] 2] + $halo_x}]
+# SOUTH: soft symbols, core clock and reset in the gap of row A below the
+# west channel
+set from [expr {[lindex [box pair0dl] 2] + $halo_x}]
 set to [expr {[lindex [box pair1dl] 0] - $halo_x}]
 spread [dict get $groups south] south $from $to
 
 # WEST: sample input over the centre strip, scan over band A
-set from [expr {[lindex [box pair2dl] 3] + $halo_y}]
+set from [expr {[lindex [box error0] 3] + $halo_y}]
 set to [expr {$die_margin_y + $core_notch_y - $halo_y}]
 spread [dict get $groups west_centre] west $from $to
 set from [expr {[lindex [box pair0dl] 3] + $halo_y}]
-set to [expr {[lindex [box pair2dl] 1] - $halo_y}]
+set to [expr {[lindex [box pair0est] 1] - $halo_y}]
 spread [dict get $groups west_band_a] west $from $to
 
-# NORTH: register port on the west arm, east of row C
+# NORTH: register port in the gap of row E between pairs 4 and 5
 set from [expr {[lindex [box pair4est] 2] + $halo_x}]
-set to [expr {2 * $die_margin_x + $core_notch_x - $corner}]
+set to [expr {[lindex [box pair5est] 0] - $halo_x}]
 spread [dict get $groups north] north $from $to
 
 save_stage pins 1

@@ -4,6 +4,37 @@ file mkdir $reports
 
 set_routing_layers -signal $min_layer-$max_layer
 
+# SRAM PIN REGISTERS
+# Each wrapper's registers stand in a strip along its SRAM's pin edge. The
+# read has about 0.45 ns left over at ideal clocks, and the placer had pulled
+# some capture registers round the SRAM towards their readers, 0.5 ns short.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round($pin_strip * $dbu)}]
+set clearance [expr {round($halo_y * $dbu)}]
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set name [$sram getName]
+  set wrapper [string range $name 0 [expr {[string last .u_sram $name] - 1}]]
+  set box [$sram getBBox]
+  lassign [[$sram findITerm A_CLK] getAvgXY] found pin_x pin_y
+  if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+    set y1 [expr {[$box yMax] + $clearance}]
+    set y2 [expr {$y1 + $strip}]
+  } else {
+    set y2 [expr {[$box yMin] - $clearance}]
+    set y1 [expr {$y2 - $strip}]
+  }
+  set region [odb::dbRegion_create $block $wrapper]
+  odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+  set group [odb::dbGroup_create $region $wrapper]
+  foreach inst [$block getInsts] {
+    if {[string first $wrapper. [$inst getName]] == 0 && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      $group addInst $inst
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -14,7 +45,12 @@ source [file join $flow_dir scan_stitch.tcl]
 # Setup is repaired here already because the reset release fans out from one
 # synchronizer to every flop of the block, and the buffers of repair_design
 # alone leave its recovery check about 1 ns short at the far pairs.
+# A second round mends the nets whose drivers the first round sized down
+# for area: one of them, behind an error bank's read, was left with a 2.2 ns
+# edge and missed setup by 0.5 ns.
 estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement

@@ -11,6 +11,7 @@ set dont_use {sg13g2_antennanp sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g
   sg13g2_einvn_*}
 set min_layer Metal2
 set max_layer Metal5
+set clock_min_layer Metal4        ;# tree nets above the leaves
 set site CoreSite
 
 # FLOORPLAN
@@ -18,7 +19,7 @@ set utilization 0.62              ;# cells and SRAMs over the L core
 set aspect_ratio 1.5              ;# width over height of the bounding box
 set notch_width 0.35              ;# share of the width cut out at the north-east
 set notch_height 0.40             ;# share of the height cut out there
-set min_core_width 3340           ;# rows A and B with their gaps and halos
+set min_core_width 2950           ;# three SRAM columns, the two channels between them and the west channel
 set max_outline_um2 7.0e6         ;# the specification's outline, die included
 set die_margin_x 4.8              ;# ten sites
 set die_margin_y 3.78             ;# one row
@@ -34,15 +35,16 @@ set macro_edge_x 4.8              ;# core edge to SRAM
 set macro_edge_y 3.78
 set halo_x 10.08
 set halo_y 11.34                  ;# three rows
-set row_a_min_gap 140             ;# south pins between pairs 0 and 1
-set row_b_min_gap 50              ;# the three necks from band A to the centre
-set band_a_share 0.58             ;# of the height between rows A and B and the notch
-set pair_gap 0.96                 ;# between a pair's delay-line and estimate SRAMs
+set channel_width 260             ;# between SRAM columns, kept clear through rows B and C
+set west_channel 80               ;# between the west edge and the first column
+set arm_channel 40                ;# between pair 5 and the notch edge
+set error2_offset 150             ;# error bank 2 east of pair 5's west edge
+set band_a_share 0.45             ;# of the south part's height left between rows A, B and C
 
 # PINS
 set pin_layer_vertical Metal2     ;# south and north edges
 set pin_layer_horizontal Metal3   ;# west edge
-set pin_pitch_vertical 2.88
+set pin_pitch_vertical 3.84
 set pin_pitch_horizontal 3.36
 set pin_width 0.2
 set pin_length 0.8
@@ -68,4 +70,26 @@ set sync_first_stage {\.stage1\$}  ;# flop name of a synchronizer's first stage
 
 # PLACEMENT
 set place_density 0.60
+set pin_strip 40                  ;# um deep strip along an SRAM's pin edge for its wrapper's registers
 set max_util_placed 0.80          ;# cells, repair and SRAMs over the core after placement
+
+# CLOCK TREE
+set clock_gate_cell sg13g2_slgcp_1
+set cts_cluster_size 8            ;# the Liberty fanout limit
+set cts_max_skew 0.10             ;# the tree builder's aim, routing reserve included
+set group_skew_limit 0.15         ;# within a gate group, the specification's
+# The SRAM lead counts mean arrivals. The 5% derates take about 0.2 ns of
+# it, since the SRAM tree leaves the registers' at the port and earns no
+# common-path credit, so 1.1 ns covers the SRAMs' hold of up to 1.05 ns.
+set sram_clock_lead 1.1           ;# SRAM clock pins ahead of their wrapper registers, slow corner
+set sram_clock_slew 0.4           ;# at an SRAM clock pin, whose own limit is 0.6
+set sram_root_buffer sg13g2_buf_16
+set trunk_buffer sg13g2_buf_16
+set trunk_step 0.09               ;# ns that one trunk buffer adds at the slow corner
+set hold_margin 0.05
+
+# ROUTING
+set layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30             ;# percent below the allowed ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -29,6 +29,11 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# Settings that only the layout tool in use knows come from its hook.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/setup.tcl]} {
+  source $::env(FLOW_HOOKS)/setup.tcl
+}
+
 # Pair p's delay-line and estimate banks, and error bank k, are told apart by
 # their instance paths, whatever separator synthesis put in.
 proc find_banks {} {
@@ -58,4 +63,42 @@ proc find_banks {} {
 proc save_stage {name {def 0}} {
   write_db $::build/$name.odb
   if {$def} { write_def $::build/$name.def }
+}
+
+# Worst slack and total negative slack of each corner, setup and hold, as
+# one line each in REPORTS/STAGE_slack.rpt, with the worst paths beside it.
+proc report_slacks {stage} {
+  set reports $::build/reports
+  file mkdir $reports
+  set summary [open $reports/${stage}_slack.rpt w]
+  foreach corner [dict keys $::corners] {
+    foreach {delay side} {max setup min hold} {
+      with_output_to_variable text {
+        report_checks -path_delay $delay -scenes $corner -format end -group_path_count 100000 -digits 3
+      }
+      set worst ""
+      set total 0.0
+      foreach line [split $text \n] {
+        if {[regexp {\s(-?\d+\.\d+)\s*(\(VIOLATED\)|\(MET\))?\s*$} $line -> slack]} {
+          if {$worst eq "" || $slack < $worst} { set worst $slack }
+          if {$slack < 0} { set total [expr {$total + $slack}] }
+        }
+      }
+      puts $summary [format "%s %s %s wns %s tns %.3f" $stage $corner $side $worst $total]
+      report_checks -path_delay $delay -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        > $reports/${stage}_${side}_$corner.rpt
+    }
+  }
+  close $summary
+  set file [open $reports/${stage}_slack.rpt]
+  puts -nonewline [read $file]
+  close $file
+}
+
+# Behind a built tree the constraints are read again, so that port budgets
+# count from the mean clock arrival at the port registers.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
 }

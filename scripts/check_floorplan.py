@@ -145,7 +145,7 @@ def check(args):
 
     settings = read_settings(args.settings)
     for key in ("platform", "sram_views", "max_outline_um2", "utilization", "aspect_ratio", "notch_width", "notch_height",
-                "die_margin_x", "die_margin_y", "halo_x", "halo_y", "max_layer", "max_util_placed", "row_b_min_gap"):
+                "die_margin_x", "die_margin_y", "halo_x", "halo_y", "max_layer", "max_util_placed", "channel_width"):
         if key not in settings:
             raise Unreadable(f"settings lack {key}")
     lefs = [os.path.join(settings["platform"], "lef", "sg13g2_stdcell.lef")]
@@ -232,24 +232,33 @@ def check(args):
     item(not intruders, "sram halos", f"no row within {halo_x} um across or {halo_y} um along of any SRAM"
          if not intruders else f"rows inside the halo of {', '.join(intruders)[:300]}")
 
-    # Row B: the SRAM row whose three gaps are all necks.
-    necks = []
+    # Rows B and C stand back to back, and the channels through both need a
+    # blockage over their whole height.
     by_row = defaultdict(list)
     for box in boxes.values():
         by_row[round(box[1], 1)].append(box)
-    for row in by_row.values():
-        row.sort()
-        gaps = [(a[2], b[0], a[1], a[3]) for a, b in zip(row, row[1:])]
-        if len(row) == 4 and all(x2 - x1 >= float(settings["row_b_min_gap"]) for x1, x2, _, _ in gaps):
-            necks = gaps
-    if not necks:
-        item(False, "neck blockages", "no row of four SRAMs with three necks found")
+    channels = []
+    least = float(settings["channel_width"]) - 0.5
+    for lower in by_row.values():
+        top = max(box[3] for box in lower)
+        upper = [box for row in by_row.values() for box in row if top < box[1] <= top + 2 * halo_y + 0.5]
+        if len(lower) < 3 or not upper:
+            continue
+        lower.sort()
+        for west, east in zip(lower, lower[1:]):
+            x1, x2 = west[2], east[0]
+            if x2 - x1 >= least and not any(box[0] < x2 and box[2] > x1 for box in upper):
+                channels.append((x1, x2, lower[0][1] - halo_y, max(box[3] for box in upper) + halo_y))
+    if len(channels) != 2:
+        item(False, "channel blockages", f"{len(channels)} channels of at least {least + 0.5:.0f} um through a double "
+             "row of SRAMs, 2 expected")
     else:
-        open_necks = [f"{x1:.0f}-{x2:.0f}" for x1, x2, y1, y2 in necks
-                      if not any(b[0] <= x1 + 0.5 and b[2] >= x2 - 0.5 and b[1] <= y1 and b[3] >= y2
-                                 for b in design["blockages"])]
-        item(not open_necks, "neck blockages", "placement blockage over each of the three necks of row B"
-             if not open_necks else f"necks without a blockage at x {', '.join(open_necks)}")
+        open_channels = [f"{x1:.0f}-{x2:.0f}" for x1, x2, y1, y2 in channels
+                         if not any(b[0] <= x1 + 0.5 and b[2] >= x2 - 0.5 and b[1] <= y1 + 0.5 and b[3] >= y2 - 0.5
+                                    for b in design["blockages"])]
+        widths = " and ".join(f"{x2 - x1:.0f}" for x1, x2, _, _ in channels)
+        item(not open_channels, "channel blockages", f"placement blockage over both channels ({widths} um) through "
+             "rows B and C" if not open_channels else f"channels without a blockage at x {', '.join(open_channels)}")
 
     # PINS
     signal = {name: p for name, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND")}

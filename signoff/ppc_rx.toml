@@ -114,3 +114,10 @@ reason = "the state register only ever holds the eleven codes of state_t, so no 
 module = "pll"
 text = ["default: quarter_sine"]
 reason = "the table is indexed by the phase position or by 64 minus it, so the index stays within 0 to 64"
+
+# DECKS
+# The kit's extra rules run on one core and take over an hour at this size;
+# the main deck runs in every sign-off run, and a release leaves the extra
+# rules out at this cell count as well.
+[decks]
+extra_rules = false

@@ -1,0 +1,166 @@
+source [file join [file dirname [info script]] setup.tcl]
+set reports $build/reports
+file mkdir $reports
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+estimate_parasitics -placement
+
+# SRAM CLOCK GATES
+# Each SRAM wrapper's own gate drives its SRAM's clock pin alone. The gates
+# stay out of the registers' tree and get an earlier one of their own
+# afterwards. Each is moved to the pin side of its SRAM first,
+# because the placer, which saw no pin side, left some of them behind the
+# SRAM, a detour that broke the clock pin's slew limit.
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set sram_pin NULL
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set sram_pin $iterm }
+  }
+  if {$sram_pin eq "NULL"} continue
+  set clock_pin [$inst findITerm CLK]
+  lappend bank_gates [$inst getName]
+  $clock_pin disconnect
+
+  lassign [$sram_pin getAvgXY] found pin_x pin_y
+  set sram_box [[$sram_pin getInst] getBBox]
+  set clearance [expr {round($halo_y * $dbu)}]
+  if {$pin_y > ([$sram_box yMin] + [$sram_box yMax]) / 2} {
+    set y [expr {[$sram_box yMax] + $clearance}]
+  } else {
+    set y [expr {[$sram_box yMin] - $clearance - [[$inst getMaster] getHeight]}]
+  }
+  $inst setLocation $pin_x $y
+  $inst setPlacementStatus PLACED
+}
+puts "cts: [llength $bank_gates] SRAM clock gates kept out of the tree"
+
+# TREE
+# The Liberty fanout limit of 8 holds on the tree too.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+detailed_placement
+estimate_parasitics -placement
+
+# EARLY SRAM CLOCKS
+# The SRAM gates get a tree of their own, from a buffer by the clock port.
+# Its 15 sinks need few levels, so the SRAM clock pins see the edge well
+# ahead of the registers, whose tree is over 12 levels deep.
+set port_net [[$block findBTerm core_clk] getNet]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_root_buffer] sram_clock_root]
+set root_net [odb::dbNet_create $block sram_clock_root]
+$root_net setSigType CLOCK
+$root setLocation [[[$block findBTerm core_clk] getBBox] xMin] [expr {round($halo_y * $dbu)}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $port_net
+[$root findITerm X] connect $root_net
+foreach name $bank_gates {
+  [[$block findInst $name] findITerm CLK] connect $root_net
+}
+clock_tree_synthesis -clk_nets sram_clock_root -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+detailed_placement
+estimate_parasitics -placement
+
+# The lead is the mean arrival at a wrapper's capture registers less the
+# arrival at its SRAM's clock pin, both the mean of early and late.
+proc arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+  if {![regexp {\(\S+ \^\) r\s+(-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "no rising clock edge at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+proc leads {} {
+  set leads {}
+  foreach name $::bank_gates {
+    set wrapper [string range $name 0 [expr {[string last .u_clock_gate $name] - 1}]]
+    set capture [get_pins "$wrapper.rdata*/CLK $wrapper.read_pending*/CLK"]
+    set local [expr {[tcl::mathop::+ {*}[lmap pin $capture { arrival $pin }]] / [llength $capture]}]
+    set sram_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] \
+      -filter "direction == input"] 0]
+    dict set leads $name [list $local [expr {$local - [arrival $sram_pin]}] [get_property $sram_pin slew_max_rise]]
+  }
+  return $leads
+}
+proc mean_lead {leads} {
+  expr {[tcl::mathop::+ {*}[lmap values [dict values $leads] { lindex $values 1 }]] / [dict size $leads]}
+}
+
+# The SRAM tree cannot come much earlier, since its far sinks lie 3 mm
+# from the port, so the registers' trunk is made later instead: buffers go
+# in between the port and the register tree's first cell until the mean
+# lead reaches sram_clock_lead. The delay is common to all registers and
+# costs neither setup nor the port budgets, which count from their mean
+# clock arrival.
+set trunk_count 0
+while {[mean_lead [leads]] < $sram_clock_lead - 0.5 * $trunk_step && $trunk_count < 6} {
+  set name register_trunk_[incr trunk_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $root} continue
+    $iterm disconnect
+    $iterm connect $output
+    $buffer setLocation {*}[$load getLocation]
+  }
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $output
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
+set lead_report [open $reports/cts_sram_lead.rpt w]
+puts $lead_report "register trunk buffers: $trunk_count"
+dict for {name values} [leads] {
+  puts $lead_report [format "%-48s registers %.3f ns, SRAM clock %.3f ns ahead, slew %.3f ns" $name {*}$values]
+  if {[lindex $values 2] > $sram_clock_slew} { error "SRAM clock slew of [lindex $values 2] ns behind $name" }
+}
+close $lead_report
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival at the port registers, which
+# the constraints find once the tree is built.
+read_constraints_after_tree
+estimate_parasitics -placement
+
+# REPAIR
+# Hold is repaired at both corners; the cells it adds are counted against
+# the hold-buffer allowance.
+repair_timing -setup -skip_pin_swap
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_slacks cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_design_area > $reports/cts_area.rpt
+set hold_file [open $reports/cts_hold_cells.rpt w]
+puts $hold_file [format "hold cells %.0f um2 of %.0f um2 cell area (%.2f%%)" $hold_area $cell_area \
+  [expr {100.0 * $hold_area / $cell_area}]]
+close $hold_file
+foreach report {area hold_cells} {
+  puts [string trim [read [set file [open $reports/cts_$report.rpt]]]]
+  close $file
+}
+
+save_stage cts 1

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] setup.tcl]
+set reports $build/reports
+file mkdir $reports
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+estimate_parasitics -placement
+read_constraints_after_tree
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 keep room for the cells' pins, which the detailed
+# router needs. Global routing fails here on any overflow.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_slacks groute
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement
+
+# FILL
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+save_stage route 1
