@@ -467,18 +467,22 @@ Clocks, resets and test
 
 ``core_clk`` enters in the gap of row A on the south edge and is buffered north
 to a trunk in the centre strip, with branches to band A, the centre and band C.
-The SRAM clock pins are tapped about 0.9 ns ahead of their wrapper registers at
-the slow corner (about 0.45 ns at the fast one). The early tap covers the SRAMs'
-slow-corner input hold of up to 1.05 ns without delay cells, so the roughly 1,000
-SRAM input pins cost neither the hold-buffer allowance nor the cold-grade ECO,
-and the read gains the same margin. SRAM input setup keeps more than 5 ns.
+The SRAM clock gates get a tree of their own from a buffer at the clock port,
+so the SRAM clock pins arrive about 1.0 to 1.06 ns ahead of their wrapper
+registers at the slow corner (about 0.5 ns at the fast one). The early tap covers
+the SRAMs' slow-corner input hold of up to 1.05 ns without delay cells, so the
+roughly 1,000 SRAM input pins cost neither the hold-buffer allowance nor the
+cold-grade ECO, and the read gains the same margin. The target is 1.1 ns rather
+than the 0.9 ns first planned, because the two trees part at the port and the 5%
+derates get no common-path credit; at 0.9 ns hold repair still put 480 buffers on
+SRAM data pins. SRAM input setup keeps more than 5 ns.
 
 Each lane and each SRAM wrapper has its own clock gate (12 lane and 15 bank
 gates) with ``scan_en`` on the test pin. A lane's gate opens in every block that
 is not idle. A bank's gate opens in every cycle in which the sequencer issues an
 access to that bank. Skew among the registers of one gate group is held to 150 ps
 at the slow corner. The farthest sinks lie about 4 mm of route from the clock
-pin, so the insertion delay is about 2.5 ns.
+pin. The routed tree has about 2.24 ns of insertion at the slow corner.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. When ``test_mode`` is 1 the
@@ -511,62 +515,68 @@ Floorplan
 
 The outline is an L in a bounding box of 1.5 to 1 (width to height), with the
 north-east 35% of the width by 40% of the height cut out for the wake-up
-detector. Die and core are given to the floorplan as polygons. With the estimate
-of 2.0 mm2 of cells and 1.95 mm2 of SRAMs, 62% starting utilization over the L
-gives an L core of 6.37 mm2 and a bounding box of about 3,334 um by 2,222 um.
-Rows A and B hold four 784.5 um SRAMs each with their gaps and halos, so the core
-must be at least 3,340 um wide (2,227 um high, 6.40 mm2 of L). The first synthesis
-fixes the real figures. If 62% of the synthesized area gives a narrower core, the
-SRAM arrangement is redesigned to fit that outline before the outline is frozen.
+detector. Die and core are given to the floorplan as polygons, and rows exist
+only inside the L.
+
+62% of the synthesized cell area (1.555 mm2 at six lanes) plus the SRAMs
+(1.950 mm2) gives an L core of 5.653 mm2. With the L at 0.86 of its box, the core
+is 3,140 um by 2,094 um, the notch starts at x = 2,041 um and y = 1,255 um, and
+the die is 3,150 um by 2,102 um (5.70 mm2 of L, within 7 mm2). That width takes
+three 784.5 um SRAMs in a row, not four, so the arrangement of the first plan
+(rows of four, review finding R10) was redesigned before the outline was fixed.
 
 SRAMs stay in R0 or MX, because their pins are Metal2 stubs along one long edge.
 Over an SRAM only Metal5 is free and it runs east-west, so a row of SRAMs blocks
-every north-south route except at its gaps.
+every north-south route except at its gaps. The SRAMs stand in three columns
+(x 90 to 875, 1,135 to 1,919 and 2,179 to 2,964 um) with two 260 um channels
+between them. With one lane per pair, each lane sits between its delay line
+below and its estimate bank above, pins facing it.
 
-.. list-table::
+.. list-table:: Die coordinates, south to north
    :header-rows: 1
 
    * - region
      - y (um)
      - content
    * - row A
-     - 5 to 197, halo to 210
-     - pairs 0 and 1, four 512x64 in MX (pins up), one 140 um gap for the south pins
+     - 8 to 199
+     - delay lines of pairs 0 to 2 in MX (pins up); south pins in the gap below channel 1
    * - band A
-     - 210 to 790
-     - the lanes of pairs 0 to 3 with the band-A sum, scan pins on the west edge
+     - 199 to 507
+     - lanes 0 to 2
    * - row B
-     - halo from 790, 800 to 991
-     - pairs 2 and 3, four 512x64 in R0 (pins down), three gaps of about 55 um as the neck to the centre
-   * - centre strip
-     - 996 to 1,336, full width
-     - ``sample_in`` at the west edge, the total, ``dfe``, ``re_estimator``, ``block_sequencer``, ``probe_correlator``, error banks 0 and 1, ``symbol_out``
-   * - row D
-     - 1,341 to 1,533, halo to 1,545, x 0 to 1,580
-     - pair 5, two 512x64 in MX (pins up)
-   * - band C
-     - 1,545 to 2,020, x 0 to 2,171
-     - the lanes of pairs 4 and 5 with the band-C sum, ``reg_port`` and ``reg_file`` at its east end
+     - 507 to 698
+     - estimate banks of pairs 0 to 2 in R0 (pins down)
    * - row C
-     - halo from 2,020, 2,030 to 2,222, x 0 to 1,580
-     - pair 4, two 512x64 in R0 (pins down); register pins on the north edge east of it
-   * - north-east column
-     - x 1,580 to 2,171
-     - error bank 2, the neck from band C to the centre
+     - 711 to 902
+     - back to back with row B: error bank 0 and pair 3's two SRAMs side by side, in MX (pins up)
+   * - centre strip
+     - 902 to 1,270
+     - lane 3, ``sample_in`` at the west edge, the total, ``dfe``, ``re_estimator``, sequencer, probe correlator, ``symbol_out``; error banks 2 and 1 along its top in R0
+   * - row D
+     - 1,270 to 1,461
+     - west arm: delay lines of pairs 4 and 5 in MX, a 347 um gap between them
+   * - band C
+     - 1,461 to 1,901
+     - lanes 4 and 5, ``reg_port`` and ``reg_file``
+   * - row E
+     - 1,901 to 2,093
+     - estimate banks of pairs 4 and 5 in R0 (pins down); register pins on the north edge in its gap
 
-A pair's two SRAMs stand side by side, so a lane's sample and tap arrive from up
-to 800 um apart, a full cycle after capture, on east-west tracks that the band
-has plenty of. The band sums keep the lane sums inside their band. Across the
-row-B gaps still go the band sum, the south stream, the delay-line writes of pairs
-0 to 3, error-bank traffic, clock, reset, control and scan, about 270 to 335
-wires against about 410 usable Metal2 and Metal4 tracks, so the gaps carry
-placement blockages and no cells.
+Each pair exchanges about 299 wires with the centre: 64 of delay-line write data,
+47 of control, 35 of rotation and decision, 32 of saved samples, 32 of error-store
+loads, 88 of sums and a valid. Across rows B and C go those of pairs 0 to 2 plus
+the south stream, clock, reset and scan, about 840 wires against 2 x 1,083 Metal2
+and Metal4 tracks in the two channels. Across row D go pairs 4 and 5 and the
+register port, about 590 wires, through the 347 um gap (1,445 tracks) and the
+channels at its ends. The routed design used 247 and 272 wires in the two
+channels. Every channel and gap carries a placement blockage and no rows. The
+wrapper registers of each SRAM are held in a 40 um strip along its pin edge.
 
-The grid uses Metal1 rails, Metal5 straps running east-west (which also cross the
-SRAMs' Metal4 supply pins) and TopMetal1 straps running north-south, which are the
-block's supply pins. TopMetal2 belongs to the chip and stays empty. Static drop is
-held to 2% per rail. Local density stays under about 70% within 50 um of every
-SRAM pin edge, so that the cold-grade buffers can be legalized in place.
+The grid uses Metal1 rails joined to TopMetal1 straps running north-south (8 um
+wide every 50.4 um), which are the block's supply pins, and Metal5 straps over the
+SRAMs that join their Metal4 supply pins to TopMetal1. TopMetal2 belongs to the
+chip and stays empty. Static drop is held to 2% per rail.
 
 Timing budgets
 --------------

@@ -1,0 +1,46 @@
+Runs
+====
+
+One line per run of the flow that decided something. Slack is at the slow
+corner with 5% OCV and 235 ps of setup uncertainty unless noted; hold at the
+fast corner. The record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+   * - r01_first_synthesis
+     - cda64d4
+     - synthesis
+     - +0.21 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 2.352 (12 lanes), 1.52 (6 lanes)
+   * - r02_place_12_lanes
+     - cda64d4
+     - placement
+     - +0.231
+     - 0
+     - not run
+     - 18,927 (estimate)
+     - not run
+     - 2.79 (after scan and repair)
+   * - r04_six_lanes_to_gds
+     - acad62b
+     - GDS
+     - +0.730 (flow extraction)
+     - 0
+     - +0.092
+     - 5 edges, 1 track each
+     - 0 (router)
+     - 1.93
