@@ -8,6 +8,12 @@ file mkdir $reports
 save_stage final 1
 write_verilog -remove_cells $fill_cells $build/final.v
 
+# SUPPLY AND PLACEMENT CHECKS
+# Each stops the run, so a cell off the grid or an illegal macro fails the flow.
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_placement
+
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef

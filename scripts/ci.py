@@ -13,8 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = 'ppc_rx'
 CONFIG = f'signoff/{DESIGN}.toml'
-FLOW_STAGES = ['synth', 'floorplan', 'place', 'cts', 'route']
-LAYOUT_STAGES = ['place', 'cts', 'route']
+FLOW_STAGES = ['synth', 'floorplan', 'place', 'cts', 'route', 'final']
+LAYOUT_STAGES = ['place', 'cts', 'route', 'final']
 THREADS = 4
 ACCEPTED = {'PASS', 'OPEN', 'PARTIAL'}
 
@@ -227,6 +227,8 @@ def main():
     ci.step('test cases', ci.cases)
     ci.step('sign-off function', ci.signoff_function)
     ci.step(f'flow to {ci.stages[-1] if ci.stages else "nothing"}', ci.flow)
+    ci.step('layout gate', ci.command('python3', 'scripts/layout_gate.py', '--build', args.build))
+    ci.step('hold-buffer share', ci.command('python3', 'scripts/check_hold_share.py', f'{args.build}/final.def'))
     ci.step('sign-off early', ci.signoff_early)
     ci.step('equivalence', ci.equiv)
     ci.step('floorplan check', ci.floorplan)
