@@ -113,3 +113,17 @@ doc/layout.png: $(BUILD)/picture.stamp
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 include tools/equiv.mk tools/verify.mk
+
+# SIGN-OFF
+# Every stage to GDS, the whole sign-off run, then the project's own checks of
+# what the command does not measure.
+.PHONY: signoff
+signoff: gds picture
+	signoff run signoff/$(DESIGN).toml -j 10 $(SIGNOFF_FLAGS)
+	python3 scripts/layout_gate.py --build $(BUILD)
+	python3 scripts/check_hold_share.py $(BUILD)/final.def
+	python3 scripts/check_floorplan.py $(BUILD)/place.def
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD)/final.gds
+	$(MAKE) equiv NETLIST=$(BUILD)/final.v
+	$(MAKE) scan SCAN_NETLIST=$(BUILD)/final.v
+	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/synth.v

@@ -16,10 +16,6 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 
 # RESETS
-# Both resets are asserted asynchronously and released through a synchronizer
-# in their own domain, so only the recovery path into the synchronizer (and,
-# with test_mode high, into every flop) is bounded, by one core period.
-set_max_delay 7.843 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # An asynchronous assertion has no hold relation to any clock edge.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 

@@ -42,8 +42,10 @@ set_output_delay {*}$core -max 3.9 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
-# The reset inputs get their own domain's clock so that no input is left
-# without a delay; the common bound of one core period still governs them.
+# Both resets are released through a synchronizer in their own domain, so
+# only the recovery path into the synchronizer is bounded, by one core period.
+# Each also gets its own domain's clock so that no input is left without a delay.
+set_max_delay 7.843 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_input_delay {*}$core 0.0 [get_ports core_rst_n]
 set_input_delay {*}$reg 0.0 [get_ports reg_rst_n]
 

@@ -29,8 +29,9 @@ set_output_delay {*}$test -max 14.0 $reg_out
 set_output_delay {*}$test -min 0.0 $reg_out
 
 # RESETS
-# As in the functional mode, the bound of one core period still governs the
-# reset inputs.
+# With test_mode high the resets bypass their synchronizers and reach every
+# flop. The tester drives them against test_clk, so their recovery is timed to
+# that clock's period.
 set_input_delay {*}$test 0.0 [get_ports {core_rst_n reg_rst_n}]
 
 # SCAN PORTS

@@ -26,7 +26,7 @@ proc group_of {net} {
     if {$driver eq "NULL"} { return "" }
     set master [[$driver getMaster] getName]
     if {$master eq $::clock_gate_cell} { return [$driver getName] }
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} { return "" }
+    if {![regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
   return ""

@@ -4,6 +4,12 @@ file mkdir $reports
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# PLACEMENT REGIONS
+# The strips that held the SRAM pin registers have served their purpose.
+# Later buffers may land in them, so they go before the tree is built.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 estimate_parasitics -placement
 
@@ -49,7 +55,7 @@ estimate_parasitics -placement
 # Its 15 sinks need few levels, so the SRAM clock pins see the edge well
 # ahead of the registers, whose tree is over 12 levels deep.
 set port_net [[$block findBTerm core_clk] getNet]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_root_buffer] sram_clock_root]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_root_buffer] sram_clock_root_buffer]
 set root_net [odb::dbNet_create $block sram_clock_root]
 $root_net setSigType CLOCK
 $root setLocation [[[$block findBTerm core_clk] getBBox] xMin] [expr {round($halo_y * $dbu)}]
@@ -112,6 +118,43 @@ while {[mean_lead [leads]] < $sram_clock_lead - 0.5 * $trunk_step && $trunk_coun
   [$buffer findITerm X] connect $output
   estimate_parasitics -placement
 }
+
+# REGISTER-PORT TREE
+# In the test modes test_clk drives both trees as one clock. The reg_clk tree
+# is short, so its flops saw the edge about 1.9 ns before the core registers:
+# the paths between the domains missed hold by 1.6 ns and the register-port
+# flops sat far from the port registers' mean arrival. Delay cells between
+# the reg_clk port and its tree bring the two insertion delays together.
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}
+}
+set core_sinks [all_registers -clock core_clk -clock_pins]
+set core_sample [lmap index [lsearch -all $core_sinks *] {
+  if {$index % 64} continue
+  lindex $core_sinks $index
+}]
+set reg_sinks [all_registers -clock reg_clk -clock_pins]
+set reg_port_net [[$block findBTerm reg_clk] getNet]
+set delay_count 0
+while {[mean_arrival $core_sample] - [mean_arrival $reg_sinks] > 0.5 * $reg_clk_delay_step && $delay_count < 12} {
+  set name reg_clk_delay_[incr delay_count]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $reg_clk_delay_cell] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm [$reg_port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set pin_box [[$block findBTerm reg_clk] getBBox]
+  $cell setLocation [$pin_box xMin] [expr {[$pin_box yMin] - round(20 * $dbu)}]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $reg_port_net
+  [$cell findITerm X] connect $output
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay cells ahead of the reg_clk tree, core %.3f ns, reg_clk %.3f ns" $delay_count \
+  [mean_arrival $core_sample] [mean_arrival $reg_sinks]]
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -41,6 +41,16 @@ global_placement -timing_driven -routability_driven -density $place_density
 # SCAN CHAINS
 source [file join $flow_dir scan_stitch.tcl]
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that no port meets logic
+# directly, the scan ports too once their chains are stitched. The ports
+# under case analysis are buffered by hand.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # REPAIR AND LEGALIZATION
 # Setup is repaired here already because the reset release fans out from one
 # synchronizer to every flop of the block, and the buffers of repair_design

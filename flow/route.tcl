@@ -19,7 +19,10 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/route_c
 estimate_parasitics -global_routing
 report_slacks groute
 global_route -start_incremental
-repair_design
+# Sign-off extracts slightly more load than these estimates, and chains of
+# repair buffers came out up to 1.62 ns there against the 1.2 ns limit, so
+# a fifth of each limit is kept in hand.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

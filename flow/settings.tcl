@@ -86,6 +86,8 @@ set sram_clock_slew 0.4           ;# at an SRAM clock pin, whose own limit is 0.
 set sram_root_buffer sg13g2_buf_16
 set trunk_buffer sg13g2_buf_16
 set trunk_step 0.09               ;# ns that one trunk buffer adds at the slow corner
+set reg_clk_delay_cell sg13g2_dlygate4sd3_1
+set reg_clk_delay_step 0.5        ;# ns that one delay cell adds at the slow corner, roughly
 set hold_margin 0.05
 
 # ROUTING
@@ -93,3 +95,4 @@ set layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30             ;# percent below the allowed ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set port_buffer sg13g2_buf_4
