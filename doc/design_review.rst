@@ -40,7 +40,7 @@ second, and R20 and R21 from the reference model's algorithm check. The fix colu
    * - R5
      - In capture, ``test_clk`` reaches the reg_clk flops earlier than the core flops, so a crossing hold waiver in every mode hides real hold misses.
      - serious
-     - Crossing exceptions in ``func`` only; the test modes time the crossings as one clock and repair hold.
+     - Crossing exceptions in ``func`` only; the test modes time the crossings as one clock. The first sign-off run still missed hold by 1.58 ns there, because the reg_clk tree was 1.9 ns shorter; delay cells ahead of the reg_clk tree now bring it to the core's insertion.
      - sign-off slack in ``capture`` and ``shift`` at the fast corner; scan shift simulation
    * - R6
      - A mode or mask write lands mid-block, so tracking starts on a half-written estimate bank or an element joins part of an output.
@@ -65,7 +65,7 @@ second, and R20 and R21 from the reference model's algorithm check. The fix colu
    * - R10
      - Rows A and B need 3,303 um; 62% of a smaller netlist gives a narrower core and the rows no longer fit.
      - serious
-     - Core at least 3,340 um wide, or the SRAM arrangement is redesigned before the outline is frozen.
+     - Core at least 3,340 um wide, or the SRAM arrangement is redesigned before the outline is frozen. At six lanes the core came out 3,140 um wide, so the SRAMs now stand in three columns with two 260 um channels.
      - first-synthesis area against the outline, recorded in runs/
    * - R11
      - The read budget assumed 0.15 ns of setup; the scan flop needs 0.31 to 0.34 ns.
@@ -108,9 +108,9 @@ second, and R20 and R21 from the reference model's algorithm check. The fix colu
      - Port budgets count from the mean clock arrival at the port registers, and ``m_axis`` is driven straight from output flops that are placed near the row-A gap.
      - output budgets in sign-off after the clock tree
    * - R19
-     - ``s_axis_tready`` stays low from the buffer's last accepted beat until after the next block's first sweep, about 17,100 cycles, more than the 16,384 once promised.
+     - ``s_axis_tready`` stays low from the buffer's last accepted beat until after the next block's first sweep, about 17,100 cycles at 12 lanes, more than the 16,384 once promised.
      - serious
-     - The interface states the bound from the beat that filled the buffer to the next accepted beat, for both lane counts.
+     - The interface states the bound from the beat that filled the buffer to the next accepted beat, for both lane counts (34,700 cycles at 6 lanes; the bench measured 34,129).
      - bench run ``workload`` (backlogged source, longest low time measured and held to the bound)
    * - R20
      - Acquisition by correlation alone, over at most 15 blocks of 8 probe symbols, leaves the probe's sidelobes in every estimate. They add coherently across the elements, so the combined output stays at -8 to -1 dB of signal to interference and tracking never pulls in.
