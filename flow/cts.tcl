@@ -104,7 +104,7 @@ set trunk_count 0
 while {[mean_lead [leads]] < $sram_clock_lead - 0.5 * $trunk_step && $trunk_count < 6} {
   set name register_trunk_[incr trunk_count]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     set load [$iterm getInst]
@@ -139,7 +139,7 @@ set delay_count 0
 while {[mean_arrival $core_sample] - [mean_arrival $reg_sinks] > 0.5 * $reg_clk_delay_step && $delay_count < 12} {
   set name reg_clk_delay_[incr delay_count]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $reg_clk_delay_cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach iterm [$reg_port_net getITerms] {
     $iterm disconnect

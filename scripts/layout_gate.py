@@ -81,6 +81,14 @@ def main():
     missing = unrouted_nets(build / 'final.def')
     item('unrouted_nets', len(missing), f'{len(missing)} signal nets without wires ' + ' '.join(missing[:5]))
 
+    # NAMES
+    # A cell that shares its name with a net stops Yosys from reading the netlist.
+    netlist = (build / 'final.v').read_text()
+    wires = set(re.findall(r'^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;', netlist, re.M))
+    cells = set(re.findall(r'^\s*sg13g2_\w+\s+(\\\S+|\w+)\s*\(', netlist, re.M))
+    clashes = sorted(wires & cells)
+    item('name_clashes', len(clashes), f'{len(clashes)} cells named like a net ' + ' '.join(clashes[:5]))
+
     print(f'layout gate: {len(misses)} misses')
     return 1 if misses else 0
 
