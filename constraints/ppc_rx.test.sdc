@@ -30,8 +30,9 @@ set_output_delay {*}$test -min 0.0 $reg_out
 
 # RESETS
 # With test_mode high the resets bypass their synchronizers and reach every
-# flop. The tester drives them against test_clk, so their recovery is timed to
-# that clock's period.
+# flop. The tester holds them steady over a test_clk period, so their bound is
+# that period rather than the functional core period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_input_delay {*}$test 0.0 [get_ports {core_rst_n reg_rst_n}]
 
 # SCAN PORTS

@@ -179,6 +179,32 @@ repair_timing -setup -skip_pin_swap
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin
+
+# TEST-MODE HOLD AT THE REGISTER PORT
+# In the test modes test_clk drives both trees, and the reg_clk tree still
+# ends about 0.2 ns ahead of the core's. The functional constraints waive hold
+# between the domains, so the repair above sees neither the paths from the
+# reg_clk side into the core's first flops nor the output hold of reg_ack.
+# One delay cell ahead of each such flop input, and after reg_ack, covers
+# them; the functional bound of one core period leaves room for it.
+set crossing_pattern {^u_reg_port\.(u_req_sync\.stage1|acc_we|acc_addr|acc_wdata)}
+set crossing_count 0
+foreach inst [$block getInsts] {
+  if {![regexp $crossing_pattern [$inst getName]]} continue
+  set data [$inst findITerm D]
+  if {$data eq "NULL"} continue
+  set pin_name [string map {[ \\[ ] \\] $ \\$} [$inst getName]]/D
+  insert_buffer -buffer_cell $reg_clk_delay_cell -load_pins [get_pins $pin_name] \
+    -buffer_name crossing_delay -net_name crossing_delayed
+  incr crossing_count
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_reg_port\.reg_ack\$} [$inst getName]]} continue
+  insert_buffer -buffer_cell $reg_clk_delay_cell -net [get_nets -of_objects \
+    [get_pins [string map {$ \\$} [$inst getName]]/Q]] -buffer_name ack_delay -net_name ack_delayed
+  incr crossing_count
+}
+puts "cts: $crossing_count delay cells on the register port for test-mode hold"
 detailed_placement
 check_placement
 
