@@ -15,11 +15,24 @@ gains and status. The block is one flat level with an L-shaped outline.
 
 ## Targets and results
 
-STATUS_TABLE
+Figures from the third whole sign-off run (runs/r05_first_signoff.rst and runs/signoff.csv) on the layout of commit 9dc58fc, unless noted.
+
+| target | limit | measured |
+|---|---|---|
+| core clock, slow corner with 5% OCV, 235 ps | 7.843 ns | setup +0.67 ns in func (slow), hold +0.06 ns (fast) |
+| test modes (shift, capture) | no negative slack | hold -0.14 ns at the register port (fast), open |
+| core-net transition | 1.2 ns | 32 pins over in sign-off's extraction (worst 1.72 ns), open |
+| hold buffers | under 2% of cell area | 0.03% (scripts/check_hold_share.py) |
+| static IR drop | 2% per rail | pass |
+| DRC, LVS, routing, antennas | clean | clean |
+| outline | L within 7 mm2 | 5.70 mm2 of L, 3,150 x 2,102 um die |
+| utilization | 62% at the start | 62.0% at the floorplan, 68.6% routed |
+| block period (bench_block_cycles) | 26,000 cycles (stated for 12 lanes) | 49,530 at LANES 6, open |
+| branch coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.8%; 29 of 30 and 18 of 20 |
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. RTL, testbench, model, constraints and the flow to GDS are in place, and CI runs the function checks, the flow through the final stage, the early sign-off run, equivalence of the routed netlist, the scan shift and four-state reset simulations and the floorplan check. Open: slew in sign-off's extraction, test-mode hold at the register port (a flow fix is committed but not re-run through sign-off), the structure and crossing listings added after the last run, and the throughput goal, which the lock states for 12 lanes while LANES is 6 (doc/plan.rst, Size). The RTL is frozen at commit 54e4a40. The cold-grade ECO is not started.
 
 ## Documents
 
