@@ -17,15 +17,18 @@ PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan_swap.tcl flow/pdn.tc
   flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/clock_report.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/route.tcl
-FINAL_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/final.tcl flow/clock_report.tcl
+EXTRACT_SCRIPTS := flow/settings.tcl flow/extract.tcl flow/scale_spef.py
+REPAIR_SCRIPTS := flow/setup.tcl flow/repair.tcl flow/report.tcl $(EXTRACT_SCRIPTS)
+FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl $(EXTRACT_SCRIPTS)
 
-.PHONY: synth floorplan place cts route final gds picture FORCE
+.PHONY: synth floorplan place cts route repair final gds picture FORCE
 .DELETE_ON_ERROR:
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pins.def
 place: $(BUILD)/place.def
 cts: $(BUILD)/cts.def
 route: $(BUILD)/route.def
+repair: $(BUILD)/repair.def
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 picture: doc/layout.png
@@ -54,14 +57,26 @@ $(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
 $(BUILD)/route.stamp: $(BUILD)/cts.def FORCE
 	$(call stamp,$(BUILD)/cts.def $(ROUTE_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
 
-$(BUILD)/final.stamp: $(BUILD)/route.def FORCE
-	$(call stamp,$(BUILD)/route.def $(FINAL_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
+$(BUILD)/repair.stamp: $(BUILD)/route.def FORCE
+	$(call stamp,$(BUILD)/route.def $(REPAIR_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
+
+$(BUILD)/final.stamp: $(BUILD)/repair.def FORCE
+	$(call stamp,$(BUILD)/repair.def $(FINAL_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(FLOW_ENV))
 
 $(BUILD)/gds.stamp: $(BUILD)/final.def FORCE
 	$(call stamp,$(BUILD)/final.def flow/merge_gds.py,)
 
 $(BUILD)/picture.stamp: $(BUILD)/final.def FORCE
 	$(call stamp,$(BUILD)/final.def flow/picture.tcl,)
+
+# EXTRACTION
+# OpenROAD extracts a stage's routed DEF with the kit's rules into
+# BUILD/STAGE_CORNER.spef (tools/README.rst says why this step runs there).
+define extract
+	FLOW_DEF=$(BUILD)/$(1).def FLOW_SPEF=$(BUILD)/$(1) openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl \
+	  > $(BUILD)/$(1)_extract.log 2>&1 || { tail -20 $(BUILD)/$(1)_extract.log; exit 1; }
+	@grep -h '^scale_spef:' $(BUILD)/$(1)_extract.log
+endef
 
 # SYNTHESIS
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -95,10 +110,22 @@ $(BUILD)/route.def: $(BUILD)/route.stamp
 	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/cts.odb $(PNR_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	@cat $(BUILD)/reports/groute_slack.rpt
 
+# REPAIR ON THE ROUTED WIRES
+# Slew, capacitance and hold misses that the extracted wires show are
+# repaired as an ECO on the routed database.
+$(BUILD)/repair.def: $(BUILD)/repair.stamp
+	$(call extract,route)
+	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/route.odb FLOW_SPEF=$(BUILD)/route $(PNR_RUN) flow/repair.tcl > $(BUILD)/repair.log 2>&1 || { tail -20 $(BUILD)/repair.log; exit 1; }
+	@grep -h '^repair:' $(BUILD)/repair.log
+	@cat $(BUILD)/reports/repair_in_slack.rpt
+
 # FINAL VIEWS AND EXTRACTED TIMING
 $(BUILD)/final.def: $(BUILD)/final.stamp
-	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/route.odb $(PNR_RUN) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
-	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef FLOW_STAGE=final $(PNR_RUN) flow/clock_report.tcl \
+	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/repair.odb $(PNR_RUN) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
+	$(call extract,final)
+	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final FLOW_STAGE=final $(PNR_RUN) flow/report.tcl \
+	  > $(BUILD)/final_report.log 2>&1 || { tail -20 $(BUILD)/final_report.log; exit 1; }
+	$(FLOW_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final FLOW_STAGE=final $(PNR_RUN) flow/clock_report.tcl \
 	  > $(BUILD)/final_clock.log 2>&1 || { tail -20 $(BUILD)/final_clock.log; exit 1; }
 	@cat $(BUILD)/reports/final_slack.rpt
 

@@ -605,6 +605,17 @@ the port registers sit near their pins on one branch. Long paths are fixed in th
 RTL until placed timing at the slow corner, with scan flops, clock gates, OCV and
 uncertainty, is within 5% of the period.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 54e4a40, the last commit that changes ``rtl/``.
+At that commit the sign-off command's coverage check read 99.7% of lines
+(1,170 of 1,173) and 99.8% of branches (482 of 483) in the third whole
+sign-off run (runs/r05_first_signoff.rst), against 90% for each. The lines
+left are the second-quadrant arm of the PLL's sine lookup (``rtl/pll.sv``,
+lines 147 to 149), which no run of the bench reached. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and the commit that makes it names that reason.
+
 Cold-grade ECO
 --------------
 

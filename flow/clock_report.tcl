@@ -5,9 +5,10 @@ set stage $::env(FLOW_STAGE)
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+# FLOW_SPEF names the extracted views without their corner: PREFIX_CORNER.spef.
 if {[info exists ::env(FLOW_SPEF)]} {
   foreach corner [dict keys $corners] {
-    read_spef -corner $corner $::env(FLOW_SPEF)
+    read_spef -corner $corner $::env(FLOW_SPEF)_$corner.spef
   }
 } else {
   estimate_parasitics -placement

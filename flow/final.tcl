@@ -13,17 +13,3 @@ write_verilog -remove_cells $fill_cells $build/final.v
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_placement
-
-# EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build/final.spef
-}
-read_constraints_after_tree
-
-report_slacks final
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
-report_design_area > $reports/final_area.rpt
-puts [string trim [read [set file [open $reports/final_area.rpt]]]]
-close $file

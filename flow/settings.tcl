@@ -90,6 +90,15 @@ set reg_clk_delay_cell sg13g2_dlygate4sd3_1
 set reg_clk_delay_step 0.5        ;# ns that one delay cell adds at the slow corner, roughly
 set hold_margin 0.05
 
+# EXTRACTION
+# The kit's extraction rules are nominal. The slow corner takes the wires'
+# capacitance at 1.12 times theirs and the fast at 0.88, as sign-off's
+# corners do, so the flow's last repair and report see the same loads.
+set rc_scale {slow 1.12 fast 0.88}
+set via_layers {Via1 Via2 Via3 Via4 TopVia1 TopVia2}
+set repair_slew_margin 10         ;# percent, for the new buffers' estimated wires
+set repair_cap_margin 10
+
 # ROUTING
 set layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp

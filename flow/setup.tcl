@@ -27,6 +27,25 @@ if {[info exists ::env(FLOW_INPUT)]} {
 
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+# The platform's estimates give a via a tenth of the resistance that the
+# technology LEF gives a cut (20 ohm on Via1 to Via4), which extraction
+# counts. Long routed nets step between layers often, so their vias are much
+# of their resistance, and the tree came out 90 ps more skewed once
+# extracted. The estimates take the LEF's values (Liberty's unit is the kilohm).
+# The values are read from the LEF file, since set_layer_rc writes its own
+# into the database, and a saved stage carries them.
+set tech_lef [read [set file [open $platform/lef/sg13g2_tech.lef]]]
+close $file
+foreach layer $via_layers {
+  set start [string first "\nLAYER $layer\n" $tech_lef]
+  set end [string first "\nEND $layer\n" $tech_lef $start]
+  if {$start < 0 || $end < 0 ||
+      ![regexp {\sRESISTANCE\s+([0-9.]+)\s*;} [string range $tech_lef $start $end] -> resistance]} {
+    error "the technology LEF gives $layer no resistance"
+  }
+  set_layer_rc -via $layer -resistance [expr {$resistance / 1000.0}]
+}
+unset tech_lef
 set_dont_use $dont_use
 
 # Settings that only the layout tool in use knows come from its hook.
@@ -101,4 +120,14 @@ proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
+}
+
+# Reads PREFIX_CORNER.spef, which flow/extract.tcl writes from a routed
+# DEF, into each corner.
+proc read_extracted {prefix} {
+  foreach corner [dict keys $::corners] {
+    set spef ${prefix}_$corner.spef
+    if {![file exists $spef]} { error "no extracted view $spef" }
+    read_spef -corner $corner $spef
+  }
 }

@@ -13,8 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = 'ppc_rx'
 CONFIG = f'signoff/{DESIGN}.toml'
-FLOW_STAGES = ['synth', 'floorplan', 'place', 'cts', 'route', 'final']
-LAYOUT_STAGES = ['place', 'cts', 'route', 'final']
+FLOW_STAGES = ['synth', 'floorplan', 'place', 'cts', 'route', 'repair', 'final']
+LAYOUT_STAGES = ['place', 'cts', 'route', 'repair', 'final']
 THREADS = 4
 ACCEPTED = {'PASS', 'OPEN', 'PARTIAL'}
 

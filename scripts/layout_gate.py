@@ -51,10 +51,11 @@ def main():
             misses.append(key)
 
     # ROUTER DRC AND ANTENNAS
-    drc = reports / 'route_drc.rpt'
+    # The repair stage routes last, so its reports hold the final wiring.
+    drc = reports / 'repair_drc.rpt'
     markers = len(re.findall(r'violation type', drc.read_text(), re.I))
     item('route_drc', markers, f'{markers} markers in {drc.name}')
-    antennas = reports / 'route_antennas.rpt'
+    antennas = reports / 'repair_antennas.rpt'
     text = antennas.read_text()
     violations = len(re.findall(r'^\s*Net\b', text, re.M)) if text.strip() else 0
     item('route_antenna', violations, f'{violations} nets in {antennas.name}')

@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] setup.tcl]
+set reports $build/reports
+file mkdir $reports
+
+# REPAIR ON THE ROUTED DATABASE
+# Repairs before routing see estimated wires. Here the routed wires are
+# extracted at each corner's scaling, and the slew, capacitance and hold
+# misses that they show are repaired as an ECO: new and resized cells are
+# legalized with every other cell locked, the nets that they touch lose
+# their wires, and the router reconnects those nets alone.
+set block [ord::get_db_block]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+read_constraints_after_tree
+read_extracted $::env(FLOW_SPEF)
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_in_electrical.rpt
+report_slacks repair_in
+
+# Each cell's master, place, status and signal nets.
+proc cell_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus] $nets]
+  }
+  return $state
+}
+
+remove_fillers
+set before [cell_state $block]
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+
+# Only new and resized cells are legalized; the rest stay where they are.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 3]
+  }
+}
+
+# Every net of a new, resized or moved cell, and every net that a removed
+# cell or a moved pin left, is routed again.
+set after [cell_state $block]
+set reroute {}
+set removed 0
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+    foreach net_name [lindex $state 4] { dict set reroute $net_name 1 }
+  } elseif {[lrange $state 0 2] ne [lrange [dict get $after $name] 0 2] ||
+            [lindex $state 4] ne [lindex [dict get $after $name] 4]} {
+    foreach net_name [concat [lindex $state 4] [lindex [dict get $after $name] 4]] { dict set reroute $net_name 1 }
+  }
+}
+dict for {name state} $after {
+  if {![dict exists $before $name]} {
+    foreach net_name [lindex $state 4] { dict set reroute $net_name 1 }
+  }
+}
+dict for {name flag} $reroute {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts [format "repair: %d cells new or resized, %d removed, %d nets to route again" \
+  [llength $changed] $removed [dict size $reroute]]
+global_route -end_incremental
+
+# ANTENNAS, FILL AND DETAILED ROUTE
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $reports/repair_drc.rpt -verbose 1
+check_antennas -report_file $reports/repair_antennas.rpt
+
+save_stage repair 1
