@@ -18,7 +18,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan_swap.tcl flow/pdn.tc
 CTS_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/clock_report.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/route.tcl
 EXTRACT_SCRIPTS := flow/settings.tcl flow/extract.tcl flow/scale_spef.py
-REPAIR_SCRIPTS := flow/setup.tcl flow/repair.tcl flow/report.tcl $(EXTRACT_SCRIPTS)
+REPAIR_SCRIPTS := flow/setup.tcl flow/repair.tcl flow/clock_skew.tcl flow/report.tcl $(EXTRACT_SCRIPTS)
 FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl $(EXTRACT_SCRIPTS)
 
 .PHONY: synth floorplan place cts route repair final gds picture FORCE

@@ -490,8 +490,9 @@ synchronizer is bypassed and the port drives the reset directly. What each reset
 does alone, and its minimum length, are in the interface specification.
 
 Scan is full, in eight chains balanced to within one flop, stitched by location
-after global placement. The few reg_clk flops sit at the end of one chain behind
-a lockup latch (sg13g2_dllrq_1). No chain ends on a synchronizer's first stage.
+after global placement. The few reg_clk flops open one chain, and a lockup latch
+(sg13g2_dllrq_1) follows them where that chain enters the core flops, so every
+chain ends on a core_clk flop. No chain ends on a synchronizer's first stage.
 In ``shift`` the constraints hold ``scan_en`` and ``test_mode`` at 1, in
 ``capture`` at 0 and 1, in ``func`` at 0 and 0.
 

@@ -35,6 +35,17 @@ foreach sram [$block getInsts] {
   }
 }
 
+# TIE CELLS
+# The flops that have no reset in the RTL have their reset pin tied high,
+# and synthesis leaves one tie cell for all of them (12,567 pins). Buffered,
+# that constant net became trees and chains of inverters whose slews broke
+# the limit in sign-off (45 pins, up to 1.40 ns), while the flow's timer
+# reads no slew on a constant net and left them. Each load gets a tie cell
+# of its own, beside it, and no buffer.
+foreach tie_pin $tie_pins {
+  repair_tie_fanout -separation $tie_separation $tie_pin
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -33,6 +33,7 @@ proc cell_state {block} {
 remove_fillers
 set before [cell_state $block]
 global_route -start_incremental
+source [file join $flow_dir clock_skew.tcl]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 

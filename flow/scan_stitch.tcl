@@ -44,15 +44,17 @@ proc serpentine {insts} {
 set core [serpentine [dict get $domains core_clk]]
 set reg [expr {[dict exists $domains reg_clk] ? [serpentine [dict get $domains reg_clk]] : {}}]
 
-# The register-port flops close the last chain behind a lockup latch, and the
-# chains differ by one flop at most.
+# The register-port flops open the last chain, and a lockup latch follows
+# them where the chain enters the core flops, so that every chain ends on a
+# core flop and no scan output reads the register port's domain. The chains
+# differ by one flop at most.
 set total [expr {[llength $core] + [llength $reg]}]
 set chains {}
 set start 0
 for {set i 0} {$i < $scan_chains} {incr i} {
   set size [expr {$total / $scan_chains + ($i < $total % $scan_chains)}]
   if {$i == $scan_chains - 1} {
-    lappend chains [concat [lrange $core $start end] $reg]
+    lappend chains [concat $reg [lrange $core $start end]]
   } else {
     lappend chains [lrange $core $start [expr {$start + $size - 1}]]
   }
@@ -112,7 +114,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   }
   set previous NULL
   foreach flop [lindex $chains $i] {
-    if {$previous ne "NULL" && $flop eq [lindex $reg 0]} {
+    if {$previous ne "NULL" && $previous eq [lindex $reg end]} {
       set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup]
       set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie]
       [$latch findITerm D] connect $net
@@ -135,4 +137,4 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   sweep $old
 }
 puts "scan: [llength $chains] chains of [lmap chain $chains { llength $chain }] flops,\
-  [llength $reg] register-port flops behind a lockup latch"
+  [llength $reg] register-port flops ahead of a lockup latch"

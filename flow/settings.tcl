@@ -69,6 +69,8 @@ set scan_band 30.24               ;# height of the bands that the chains follow
 set sync_first_stage {\.stage1\$}  ;# flop name of a synchronizer's first stage
 
 # PLACEMENT
+set tie_pins {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set tie_separation 2              ;# um from a tie cell to its load
 set place_density 0.60
 set pin_strip 40                  ;# um deep strip along an SRAM's pin edge for its wrapper's registers
 set max_util_placed 0.80          ;# cells, repair and SRAMs over the core after placement
@@ -89,6 +91,11 @@ set trunk_step 0.09               ;# ns that one trunk buffer adds at the slow c
 set reg_clk_delay_cell sg13g2_dlygate4sd3_1
 set reg_clk_delay_step 0.5        ;# ns that one delay cell adds at the slow corner, roughly
 set hold_margin 0.05
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_skew_target 0.125       ;# ns, a gate group's skew that the routed repair aims at, slow corner
+set clock_skew_slew 0.20          ;# ns, slow corner, at sinks of a buffer made weaker
+set clock_skew_rounds 80
+set clock_skew_levels 3           ;# tree levels above a leaf that may be resized for it
 
 # EXTRACTION
 # The kit's extraction rules are nominal. The slow corner takes the wires'

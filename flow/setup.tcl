@@ -131,3 +131,54 @@ proc read_extracted {prefix} {
     read_spef -corner $corner $spef
   }
 }
+
+# CLOCK GATE GROUPS
+# A sink belongs to the first clock gate above it, or to its clock port
+# where no gate lies between.
+proc clock_group_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set master [[$driver getMaster] getName]
+    if {$master eq $::clock_gate_cell} { return [$driver getName] }
+    if {![regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The SRAMs' clock pins count as sinks of their gates. Returns a dict from
+# group name to its sinks' pins.
+proc clock_groups {} {
+  set sinks {}
+  foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins]] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [get_pins [$inst getName]/A_CLK]
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  set groups {}
+  foreach pin [dict values $sinks] {
+    set group [clock_group_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$group eq ""} { error "clock pin [get_full_name $pin] reaches neither a gate nor a clock port" }
+    dict lappend groups $group $pin
+  }
+  return $groups
+}
+
+# ARRIVALS
+# The mean of early and late arrival of the rising edge at each sink.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  if {![regexp {\(\S+ \^\) r\s+(-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "no rising clock edge at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}

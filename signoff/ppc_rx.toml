@@ -101,19 +101,12 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
-reason = "the lockup latch (sg13g2_dllrq_1) ahead of the reg_clk flops at the end of scan chain 7"
+reason = "the lockup latch (sg13g2_dllrq_1) between the reg_clk flops that open scan chain 7 and its core_clk flops"
 
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register field lies in bits 31 to 29 of the register map"
-
-[[crossing]]
-scheme = "other"
-from = ["u_reg_rst.stage2"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last reg_clk flop of scan chain 7 drives scan_out[7], which carries no function in func and is timed against test_clk in the test modes"
 
 # SCAN
 [[inserted]]
