@@ -57,7 +57,7 @@ source [file join $flow_dir scan_stitch.tcl]
 # directly, the scan ports too once their chains are stitched. The ports
 # under case analysis are buffered by hand.
 buffer_ports -inputs -outputs
-foreach port {scan_en test_mode} {
+foreach port $test_enables {
   insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }

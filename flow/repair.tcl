@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 read_constraints_after_tree
 read_extracted $::env(FLOW_SPEF)
+unset_case_analysis [get_ports $test_enables]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_in_electrical.rpt
+read_constraints_after_tree
 report_slacks repair_in
 
 # Each cell's master, place, status and signal nets.
@@ -34,7 +36,13 @@ remove_fillers
 set before [cell_state $block]
 global_route -start_incremental
 source [file join $flow_dir clock_skew.tcl]
+# The functional constraints hold the scan and test enables by case
+# analysis, and the timer then reads no slew on their trees, which sign-off
+# reads (21 scan-enable pins over the limit, up to 1.64 ns). Their limits are
+# repaired with the case analysis lifted, and the constraints read again.
+unset_case_analysis [get_ports $test_enables]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+read_constraints_after_tree
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 
 # Only new and resized cells are legalized; the rest stay where they are.

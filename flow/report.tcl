@@ -9,6 +9,9 @@ set stage $::env(FLOW_STAGE)
 read_constraints_after_tree
 read_extracted $::env(FLOW_SPEF)
 report_slacks $stage
+# Limits are read with the scan and test enables free, since the timer reads
+# no slew on a net under case analysis.
+unset_case_analysis [get_ports $test_enables]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 report_design_area > $reports/${stage}_area.rpt
 puts [string trim [read [set file [open $reports/${stage}_area.rpt]]]]

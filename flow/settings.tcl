@@ -112,3 +112,4 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30             ;# percent below the allowed ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set port_buffer sg13g2_buf_4
+set test_enables {scan_en test_mode}  ;# ports that the functional constraints hold by case analysis
