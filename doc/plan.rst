@@ -482,7 +482,15 @@ gates) with ``scan_en`` on the test pin. A lane's gate opens in every block that
 is not idle. A bank's gate opens in every cycle in which the sequencer issues an
 access to that bank. Skew among the registers of one gate group is held to 150 ps
 at the slow corner. The farthest sinks lie about 4 mm of route from the clock
-pin. The routed tree has about 2.24 ns of insertion at the slow corner.
+pin. The routed tree has about 2.35 ns of insertion at the slow corner.
+
+The tree builder balances on estimated wires, and a vertical tree wire that
+meets an SRAM (which blocks Metal1 to Metal4) has to go round it once routed:
+such branches came out up to 0.14 ns late in extraction, and the ungated
+group's skew 230 ps. The repair on the routed wires therefore evens out each
+gate group over 125 ps at the slow corner by resizing the tree's buffers on the
+extracted wires (``flow/clock_skew.tcl``), which took the ungated group to
+137 ps at slow and 128 ps at fast with 28 buffers resized.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. When ``test_mode`` is 1 the
@@ -613,8 +621,8 @@ The RTL is frozen at commit 54e4a40, the last commit that changes ``rtl/``.
 At that commit the sign-off command's coverage check read 99.7% of lines
 (1,170 of 1,173) and 99.8% of branches (482 of 483) in the third whole
 sign-off run (runs/r05_first_signoff.rst), against 90% for each. The lines
-left are the second-quadrant arm of the PLL's sine lookup (``rtl/pll.sv``,
-lines 147 to 149), which no run of the bench reached. A later change to ``rtl/`` needs a reason from a report, a review
+left are the arm for quadrant 1 of the PLL's sine table (``rtl/pll.sv``,
+lines 147 to 149), which no run of the bench reached (runs/r03_coverage_mutants.rst). A later change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, and the commit that makes it names that reason.
 
 Cold-grade ECO

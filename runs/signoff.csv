@@ -1,16 +1,16 @@
 name,figure,value
 ppc_rx,bench_block_cycles,49530
 ppc_rx,bench_tready_low_cycles,34129
-ppc_rx,cell_area_um2,1.90688e+06
+ppc_rx,cell_area_um2,2.00452e+06
 ppc_rx,core_area_um2,6.57587e+06
 ppc_rx,die_area_um2,6.61979e+06
-ppc_rx,excepted_endpoints,7416
-ppc_rx,exceptions,12
-ppc_rx,hold_slack_ns,-0.141059
-ppc_rx,max_delays_ns,7.843
+ppc_rx,excepted_endpoints,14672
+ppc_rx,exceptions,13
+ppc_rx,hold_slack_ns,0.076411
+ppc_rx,max_delays_ns,47.843
 ppc_rx,period_ns,7.843
-ppc_rx,power_mw,145.892
-ppc_rx,setup_slack_ns,0.509038
+ppc_rx,power_mw,151.894
+ppc_rx,setup_slack_ns,0.579478
 ppc_rx,synth_cells,98798
 ppc_rx,timed_endpoints,111359
-ppc_rx,wire_length_um,7.10627e+06
+ppc_rx,wire_length_um,6.92414e+06

@@ -44,3 +44,12 @@ fast corner. The record of each run is in the file named in the first column.
      - 5 edges, 1 track each
      - 0 (router)
      - 1.93
+   * - r06_routed_repair_signoff
+     - 5eb829f
+     - GDS, whole sign-off (OPEN: throughput goal only)
+     - +0.579 (sign-off, func)
+     - 0
+     - +0.076 (sign-off, func)
+     - 14 edges over the adjusted capacity, none over the physical
+     - 0 (router), 0 (KLayout deck)
+     - 2.00
