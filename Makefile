@@ -129,6 +129,22 @@ $(BUILD)/final.def: $(BUILD)/final.stamp
 	  > $(BUILD)/final_clock.log 2>&1 || { tail -20 $(BUILD)/final_clock.log; exit 1; }
 	@cat $(BUILD)/reports/final_slack.rpt
 
+# PATH GROUPS
+# The worst path of each path group on the extracted final layout, one run
+# for each mode with four threads, so that make -j3 runs the three side by
+# side. The layout is read as it stands: the thread count must not reach the
+# stages' stamps, which would rebuild them.
+MODES := func shift capture
+PATH_GROUPS := $(MODES:%=path-groups-%)
+.PHONY: path-groups $(PATH_GROUPS)
+path-groups: $(PATH_GROUPS)
+$(PATH_GROUPS): PNR_THREADS = 4
+$(PATH_GROUPS): path-groups-%: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
+	FLOW_BUILD=$(BUILD) FLOW_SDC=constraints/$(DESIGN).$*.sdc FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(BUILD)/final.odb \
+	  FLOW_SPEF=$(BUILD)/final $(PNR_RUN) flow/path_groups.tcl > $(BUILD)/path_groups_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/path_groups_$*.log; exit 1; }
+	@grep -h '^group' $(BUILD)/reports/path_groups_$*.rpt
+
 # GDS
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	klayout -zz -r flow/merge_gds.py -rd design_def=$(BUILD)/final.def -rd gds=$@ -rd top=$(DESIGN) \
@@ -140,6 +156,7 @@ doc/layout.png: $(BUILD)/picture.stamp
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 include tools/equiv.mk tools/verify.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # Every stage to GDS, the whole sign-off run, then the project's own checks of
@@ -154,3 +171,18 @@ signoff: gds picture
 	$(MAKE) equiv NETLIST=$(BUILD)/final.v
 	$(MAKE) scan SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/synth.v
+
+# ECO TOUCHED CELLS
+# The cold-grade ECO's added, resized, removed and moved cells against the
+# base, with its frozen SRAMs, pins, clock tree and outline.
+ECO_BASE_DEF ?= $(BUILD)/final.def
+ECO_DEF ?= build/$(DESIGN)_cold/final.def
+ECO_LIMIT ?= 3000
+.PHONY: eco-touched test-eco-touched
+eco-touched:
+	python3 scripts/eco_touched.py $(ECO_BASE_DEF) $(ECO_DEF) --limit $(ECO_LIMIT) \
+	  --report $(dir $(ECO_DEF))reports/eco_touched.rpt
+
+# Faults made from the base DEF at run time, since it is too large to keep.
+test-eco-touched:
+	python3 tests/eco_touched_faults.py $(ECO_BASE_DEF) --work build/eco_touched_faults
