@@ -1,0 +1,8 @@
+# COLD-GRADE ECO
+set eco_cell_limit 3000           ;# cells added plus resized, the specification's
+set eco_slew_margin 15            ;# percent under 0.8 ns, for the new buffers' estimated wires
+set eco_cap_margin 10
+set eco_hold_margin 0.02          ;# ns over the 60 ps uncertainty
+set eco_delay_cell sg13g2_dlygate4sd3_1
+set eco_antenna_rounds 3
+set eco_clock_cells {^sg13g2_(buf|inv|dlygate\w*|slgcp)_}
