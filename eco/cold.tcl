@@ -99,7 +99,7 @@ set leftover 0
 foreach corner [dict keys $corners] {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    insert_buffer -load_pins [get_full_name $pin] -buffer_cell $eco_delay_cell -buffer_name eco_hold -net_name eco_hold
+    insert_buffer -load_pins [get_full_name $pin] -buffer_cell $eco_delay_cell -buffer_name hold_eco -net_name hold_eco
     incr leftover
   }
 }

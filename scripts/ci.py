@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = 'ppc_rx'
 CONFIG = f'signoff/{DESIGN}.toml'
+COLD = f'build/{DESIGN}_cold'
 FLOW_STAGES = ['synth', 'floorplan', 'place', 'cts', 'route', 'repair', 'final']
 LAYOUT_STAGES = ['place', 'cts', 'route', 'repair', 'final']
 THREADS = 4
@@ -175,6 +176,16 @@ class Pipeline:
         netlist = self.layout_netlist
         self.make('equiv', f'NETLIST={netlist}', f'EQUIV_THREADS={THREADS}')(log)
 
+    # The cold revision is the ECO on the base's routed database, through its
+    # own detailed routing.
+    def eco(self, log):
+        self.make('eco', f'PNR_THREADS={THREADS}')(log)
+
+    def cold_equiv(self, log):
+        require(f'{COLD}/final.v')
+        self.command('make', f'BUILD={self.build}', f'CHECKS={COLD}/checks', 'equiv', f'NETLIST={COLD}/final.v',
+                     f'EQUIV_THREADS={THREADS}')(log)
+
     def floorplan(self, log):
         require(self.placed_def)
         self.command('python3', 'scripts/check_floorplan.py', self.placed_def)(log)
@@ -231,6 +242,12 @@ def main():
     ci.step('hold-buffer share', ci.command('python3', 'scripts/check_hold_share.py', f'{args.build}/final.def'))
     ci.step('sign-off early', ci.signoff_early)
     ci.step('equivalence', ci.equiv)
+    ci.step('cold ECO', ci.eco)
+    ci.step('cold layout gate', ci.command('python3', 'scripts/layout_gate.py', '--build', COLD, '--routed', 'final',
+                                           '--prefix', 'cold/'))
+    ci.step('cold touched cells', ci.make('eco-touched'))
+    ci.step('cold hold-buffer share', ci.command('python3', 'scripts/check_hold_share.py', f'{COLD}/final.def'))
+    ci.step('cold equivalence', ci.cold_equiv)
     ci.step('floorplan check', ci.floorplan)
     ci.step('floorplan check self-test', ci.floorplan_broken)
     ci.step('scan shift', lambda log: ci.make('scan', f'SCAN_NETLIST={ci.layout_netlist}')(log))

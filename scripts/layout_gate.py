@@ -38,6 +38,8 @@ def unrouted_nets(def_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--build', default='build/ppc_rx')
+    parser.add_argument('--routed', default='repair', help='stage whose router and antenna reports hold the last wiring')
+    parser.add_argument('--prefix', default='', help='prefix of this layout\'s keys in signoff/pending')
     args = parser.parse_args()
     build = ROOT / args.build
     reports = build / 'reports'
@@ -45,17 +47,19 @@ def main():
     misses = []
 
     def item(key, count, detail):
+        key = args.prefix + key
         state = 'PASS' if count == 0 else 'PENDING' if key in pending else 'MISS'
         print(f'{state:8} {key:22} {detail}')
         if state == 'MISS':
             misses.append(key)
 
     # ROUTER DRC AND ANTENNAS
-    # The repair stage routes last, so its reports hold the final wiring.
-    drc = reports / 'repair_drc.rpt'
+    # The last stage that routes (the base's repair, the ECO's second round)
+    # holds the final wiring.
+    drc = reports / f'{args.routed}_drc.rpt'
     markers = len(re.findall(r'violation type', drc.read_text(), re.I))
     item('route_drc', markers, f'{markers} markers in {drc.name}')
-    antennas = reports / 'repair_antennas.rpt'
+    antennas = reports / f'{args.routed}_antennas.rpt'
     text = antennas.read_text()
     violations = len(re.findall(r'^\s*Net\b', text, re.M)) if text.strip() else 0
     item('route_antenna', violations, f'{violations} nets in {antennas.name}')
