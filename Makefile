@@ -159,10 +159,12 @@ include tools/equiv.mk tools/verify.mk
 include eco/eco.mk
 
 # SIGN-OFF
-# Every stage to GDS, the whole sign-off run, then the project's own checks of
-# what the command does not measure.
-.PHONY: signoff
-signoff: gds picture
+# Both revisions from their stages to GDS, the whole sign-off run of each,
+# then the project's own checks of what the command does not measure.
+.PHONY: signoff signoff-base signoff-cold
+signoff: signoff-base signoff-cold
+
+signoff-base: gds picture
 	signoff run signoff/$(DESIGN).toml -j 10 $(SIGNOFF_FLAGS)
 	python3 scripts/layout_gate.py --build $(BUILD)
 	python3 scripts/check_hold_share.py $(BUILD)/final.def
@@ -171,6 +173,19 @@ signoff: gds picture
 	$(MAKE) equiv NETLIST=$(BUILD)/final.v
 	$(MAKE) scan SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/synth.v
+
+# The gate-group skew and insertion report runs in the ECO stage and fails
+# it over the limit, as in the base's final stage.
+signoff-cold: eco-gds
+	signoff run signoff/$(DESIGN)_cold.toml -j 10 $(SIGNOFF_FLAGS)
+	python3 scripts/layout_gate.py --build $(COLD) --routed final --prefix cold/
+	$(MAKE) eco-touched
+	python3 scripts/check_hold_share.py $(COLD)/final.def
+	python3 scripts/check_floorplan.py $(COLD)/final.def
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(COLD)/final.gds
+	$(MAKE) equiv NETLIST=$(COLD)/final.v CHECKS=$(COLD)/checks
+	$(MAKE) scan SCAN_NETLIST=$(COLD)/final.v CHECKS=$(COLD)/checks
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(COLD)/final.v CHECKS=$(COLD)/checks
 
 # ECO TOUCHED CELLS
 # The cold-grade ECO's added, resized, removed and moved cells against the
