@@ -585,10 +585,41 @@ channels at its ends. The routed design used 247 and 272 wires in the two
 channels. Every channel and gap carries a placement blockage and no rows. The
 wrapper registers of each SRAM are held in a 40 um strip along its pin edge.
 
+Power grid
+----------
+
 The grid uses Metal1 rails joined to TopMetal1 straps running north-south (8 um
-wide every 50.4 um), which are the block's supply pins, and Metal5 straps over the
-SRAMs that join their Metal4 supply pins to TopMetal1. TopMetal2 belongs to the
-chip and stays empty. Static drop is held to 2% per rail.
+wide every 50.4 um, VDD and VSS alternating), which are the block's supply pins,
+and Metal5 straps over the SRAMs that join their Metal4 supply pins to TopMetal1.
+TopMetal2 belongs to the chip and stays empty. Static drop is held to 2% per
+rail, for block and chip together.
+
+The chip feeds the block from its own TopMetal2 grid, whose straps run
+east-west across the TopMetal1 straps. We assume VDD and VSS TopMetal2 straps
+alternating every 100.8 um, so that each net has a strap every 201.6 um (VDD at
+y = 50.4 + 201.6k um, VSS at y = 151.2 + 201.6k um, die coordinates), with a
+via stack at every crossing of a strap of its own net. The sign-off IR check is
+fed at exactly those crossings (595 points on VDD and 542 on VSS, written from
+the routed DEF by ``scripts/chip_feeds.py`` into ``signoff/ppc_rx.feeds.toml``),
+so that the block's own drop is judged as the chip will feed it. A chip grid
+with a wider pitch must be checked again with its own points.
+
+.. list-table:: Static drop of the base layout (layout of commit 5eb829f)
+   :header-rows: 1
+
+   * - feed
+     - VDD
+     - VSS
+   * - whole length of every TopMetal1 strap (fourth whole sign-off run)
+     - 0.039% (0.469 mV)
+     - 0.041% (0.491 mV)
+   * - TopMetal2 crossings every 201.6 um (sign-off ``power`` and ``ir`` checks alone)
+     - 0.042% (0.501 mV)
+     - 0.041% (0.494 mV)
+
+The drop stays far under the limit because the TopMetal1 straps are wide and
+dense against the block's 152 mW, so nearly all of the 2% is left to the chip's
+own grid.
 
 Timing budgets
 --------------
