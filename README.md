@@ -55,6 +55,8 @@ netlist, the four-state reset check, and the clock report. The RTL is frozen at 
 - doc/interface.rst: ports, streams, registers, resets; what verification is
   written from.
 - doc/design_review.rst: the review findings and what covers each.
+- doc/integration.rst: integration notes for the chip (outline and keep-outs,
+  pins, supplies and IR share, clocks, resets, test, views, the two revisions).
 - runs/: the table of runs and a record of each run that decided something.
 
 ## Building and testing
