@@ -175,7 +175,9 @@ signoff-base: gds picture
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/synth.v
 
 # The gate-group skew and insertion report runs in the ECO stage and fails
-# it over the limit, as in the base's final stage.
+# it over the limit, as in the base's final stage. The four-state check runs
+# on the layout netlist, where scan_out comes from chain-end flops, and a
+# miss there passes only while signoff/pending lists it.
 signoff-cold: eco-gds
 	signoff run signoff/$(DESIGN)_cold.toml -j 10 $(SIGNOFF_FLAGS)
 	python3 scripts/layout_gate.py --build $(COLD) --routed final --prefix cold/
@@ -185,7 +187,8 @@ signoff-cold: eco-gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(COLD)/final.gds
 	$(MAKE) equiv NETLIST=$(COLD)/final.v CHECKS=$(COLD)/checks
 	$(MAKE) scan SCAN_NETLIST=$(COLD)/final.v CHECKS=$(COLD)/checks
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(COLD)/final.v CHECKS=$(COLD)/checks
+	$(MAKE) xcheck XCHECK_NETLIST=$(COLD)/final.v CHECKS=$(COLD)/checks \
+	  || { grep -q '^cold/xcheck ' signoff/pending && echo "xcheck: listed in signoff/pending"; }
 
 # ECO TOUCHED CELLS
 # The cold-grade ECO's added, resized, removed and moved cells against the
@@ -201,3 +204,5 @@ eco-touched:
 # Faults made from the base DEF at run time, since it is too large to keep.
 test-eco-touched:
 	python3 tests/eco_touched_faults.py $(ECO_BASE_DEF) --work build/eco_touched_faults
+
+include flow/views.mk
