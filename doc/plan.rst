@@ -663,10 +663,26 @@ Cold-grade ECO
 --------------
 
 The next stepping raises the hold uncertainty to 60 ps and tightens the
-transition limit to 0.8 ns. It runs as a scripted stage on the routed ``ppc_rx``
-database with macros, pins, clock tree and grid frozen. At most 3,000 cells are
-added or resized, existing cells move only to legalize, setup still closes, and
-equivalence to the frozen RTL is proven. ``ppc_rx_cold`` includes the same locked
-limits, tightens the hold uncertainty with its own clock entry, sets 0.8 ns in
-its own constraints, and adds a ``[frozen]`` table and a goal on cells added plus
-resized.
+transition limit to 0.8 ns. It runs as a scripted stage (``make eco``,
+``eco/cold.tcl``) on the routed ``ppc_rx`` database with macros, pins, clock
+tree and grid frozen. At most 3,000 cells are added or resized, existing cells
+move only to legalize, setup still closes, and equivalence to the frozen RTL
+is proven. ``ppc_rx_cold`` includes the same locked limits, tightens the hold
+uncertainty with its own clock entry, sets 0.8 ns in its own constraints
+(``constraints/ppc_rx_cold.*.sdc``, which source the base's and change only
+those two values), and adds a ``[frozen]`` table and a goal on cells added
+plus resized.
+
+The base layout at the cold grade has 342 pins on 110 nets over 0.8 ns and no
+negative hold endpoint (runs/r08_cold_headroom.rst). Of those nets, 18 cross a
+kept-clear channel, 8 belong to the scan enable and reset trees and 84 are
+long nets on small drivers. The ECO holds every cell and net of the clock tree
+with dont-touch, repairs slew and capacitance with a 15% margin and the scan
+and test enables freed, repairs hold with a 20 ps margin, and puts a delay
+cell in front of any hold endpoint that the repair leaves. Only new and
+resized cells are legalized, and only their nets lose their wires before the
+router reconnects them. A buffer that the repair plans inside a channel is
+legalized to the channel mouth, where it drives a longer wire than the repair
+priced, so a second round runs on the first round's routed and extracted
+wires. The cold revision adds 294 buffers and resizes 416 cells
+(runs/r09_cold_eco.rst).
