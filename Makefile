@@ -205,3 +205,4 @@ eco-touched:
 test-eco-touched:
 	python3 tests/eco_touched_faults.py $(ECO_BASE_DEF) --work build/eco_touched_faults
 
+include flow/views.mk
