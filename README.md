@@ -15,38 +15,64 @@ gains and status. The block is one flat level with an L-shaped outline.
 
 ## Targets and results
 
-Figures from the fourth whole sign-off run (runs/r06_routed_repair_signoff.rst
-and runs/signoff.csv) on the layout of commit 5eb829f, unless noted. The
-verdict was `SIGNOFF OPEN`: 28 checks pass, and only the throughput goal is
-open.
+Two revisions are delivered. The base revision `ppc_rx` ships with the
+current stepping. The cold-grade revision `ppc_rx_cold` is an ECO on the
+base's routed database (hold uncertainty 60 ps, transition 0.8 ns; plan,
+Cold-grade ECO), with the same outline, pins, grid and clock tree.
 
-| target | limit | measured |
+Base figures are from the whole sign-off run of a clean checkout of commit
+9fef8ef (runs/r10_clean_signoff_base.rst), which ended `SIGNOFF PASS`. Cold
+figures are from sign-off's frozen, slack, electrical, clocks, sdc and
+constrained checks on the cold layout that commit 9fef8ef builds
+(runs/r09_cold_eco.rst); the cold revision's whole sign-off run has not
+finished yet.
+
+| target | limit (base / cold) | base `ppc_rx` | cold `ppc_rx_cold` |
+|---|---|---|---|
+| func setup, slow corner, 5% OCV, 235 ps | no negative slack | +0.579 ns | +0.357 ns |
+| func hold, fast corner | 40 / 60 ps uncertainty | +0.076 ns | +0.056 ns |
+| shift and capture hold, fast | 40 / 60 ps | +0.098 ns | +0.076 ns |
+| core-net transition | 1.2 / 0.8 ns | worst 1.073 ns, 0 over | worst 0.752 ns, 0 over |
+| clock-pin slew at typical | 150 ps | 89.3 ps | not changed by the ECO (clocks check passed) |
+| skew within a gate group, slow | 150 ps | 137.4 ps slow, 128.4 ps fast (flow's clock report) | same tree |
+| hold buffers | under 2% of cell area | 0.03% (84 cells) | 0.03% (89 cells) |
+| static IR drop, fed at TopMetal2 crossings | 2% per rail | VDD 0.042%, VSS 0.041% | not yet run |
+| DRC, LVS, routing, antennas | clean | clean | router and antenna clean; DRC, LVS not yet run |
+| cells added plus resized by the ECO | 3,000 | | 710 (294 added, 416 resized, 0 removed) |
+| outline, die bounding box | L within 7 mm2; 6,650,000 um2 | 5.70 mm2 of L; 6,619,788 um2 | frozen |
+| utilization over the L | 62% at the start | 62.0% floorplan, 68.8% placed | 70.0% final |
+| block period (bench_block_cycles) | 52,000 cycles at six lanes | 49,530 | same logic |
+| line and branch coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% and 99.8%; 29 of 30 and 18 of 20 | same RTL |
+
+Worst setup and hold margin of each path group on the base layout, from the
+flow's timer on the extracted final layout (runs/r07_path_groups.rst); no
+group has less than 0.25 ns of setup margin.
+
+| path group | setup margin, slow | hold margin, fast |
 |---|---|---|
-| core clock, slow corner with 5% OCV, 235 ps | 7.843 ns | setup +0.579 ns in func (slow), hold +0.076 ns (fast) |
-| test modes (shift, capture) | no negative slack | hold +0.100 ns (fast), output hold +0.098 ns |
-| core-net transition | 1.2 ns | 0 pins over; worst 1.073 ns (slow) |
-| clock-pin slew at typical | 150 ps | 89.3 ps |
-| skew within a gate group, slow corner | 150 ps | 137.4 ps slow, 128.4 ps fast (flow's clock report, extracted) |
-| hold buffers | under 2% of cell area | 0.03% (scripts/check_hold_share.py) |
-| static IR drop | 2% per rail | VDD 0.039%, VSS 0.041% |
-| DRC, LVS, routing, antennas | clean | clean |
-| outline | L within 7 mm2 | 5.70 mm2 of L, 3,150 x 2,102 um die |
-| utilization over the L | 62% at the start | 62.0% at the floorplan, 68.8% placed, 69.9% routed |
-| block period (bench_block_cycles) | 26,000 cycles (stated for 12 lanes) | 49,530 at LANES 6, open |
-| line and branch coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% and 99.8%; 29 of 30 and 18 of 20 |
+| core_clk register to register | +0.599 ns | +0.109 ns |
+| SRAM read (A_DOUT to flop) | +1.071 ns | +1.245 ns |
+| SRAM inputs | +5.250 ns | +0.139 ns (+0.259 ns at slow) |
+| s_axis in / out | +1.042 / +3.464 ns | +0.097 / +0.215 ns |
+| m_axis in / out | +0.871 / +1.028 ns | +0.218 / +0.378 ns |
+| reg_* in / out | +14.519 / +15.756 ns | +0.075 / +0.154 ns |
+| scan_* in / out (func) | +0.637 / +1.024 ns | +0.074 / +0.231 ns |
+| reg_clk register to register | +27.784 ns | +0.185 ns |
+| crossings, core to reg / reg to core (7.843 ns bound) | +6.594 / +5.827 ns | |
+| recovery / removal | +1.606 ns | +0.334 ns |
+| test modes, register to register / outputs | | +0.109 / +0.022 ns (sign-off +0.100 / +0.098 ns) |
 
 ## Status
 
-The design is not signed off: the sign-off command passes every check but
-the throughput goal, which the lock states for 12 lanes while LANES is 6
-(doc/plan.rst, Size; listed in signoff/pending). RTL, testbench, model,
-constraints and the flow to GDS are in place. The flow ends with a repair
-stage on the routed database, timed on OpenRCX extraction, that mends slew,
-hold and gate-group skew. The project's own checks pass on this layout:
-layout gate, hold-buffer share, floorplan, TopMetal2 (TM2.bR), equivalence of
-the final netlist, the scan shift through all eight chains of the final
-netlist, the four-state reset check, and the clock report. The RTL is frozen at commit 54e4a40
-(doc/plan.rst, RTL freeze). The cold-grade ECO is not started.
+The base revision is signed off: one `make signoff-base` from a clean
+checkout ended `SIGNOFF PASS` and every own check passed (runs/r10). The
+cold revision is built by `make eco` and passes the checks named above; its
+whole sign-off run, the release runs and release 1.0 are open. The four-state
+check reads `scan_out` unknown after reset on either layout netlist, because
+the chains end on data registers without a reset; it passes on the RTL and
+the synthesized netlist, and the cold revision's run of it on its layout
+netlist is listed in signoff/pending. The RTL is frozen at commit 54e4a40
+(doc/plan.rst, RTL freeze).
 
 ## Documents
 
@@ -68,9 +94,12 @@ tools/README.rst names the tools, their versions and which one runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, algorithm check, case regeneration, the sign-off command's lock, design, bench, mutant and coverage checks, the flow at full size to the final stage, the layout gate and hold-buffer share, the early sign-off run on the placed design, equivalence of the last netlist, the floorplan check and its self-test, the scan shift and the four-state reset check |
+| `make ci` | the test command: model tests, algorithm check, case regeneration, the sign-off command's lock, design, bench, mutant and coverage checks, the flow at full size to the final stage, the layout gate and hold-buffer share, the early sign-off run on the placed design, equivalence of the last netlist, the floorplan check and its self-test, the scan shift and the four-state reset check, then the cold-grade ECO through its routing with its layout gate, touched-cell check, hold-buffer share and equivalence |
 | `make synth`, `make floorplan`, `make place`, ... `make final` | the flow stage by stage (synth, floorplan, place, cts, route, repair, final), each rerun only when its inputs change |
-| `make signoff` | every stage to GDS from a clean checkout, then the whole sign-off run and the project's own checks |
+| `make signoff` | both revisions to GDS from a clean checkout, then each one's whole sign-off run and the project's own checks (`make signoff-base`, `make signoff-cold`) |
+| `make eco` | the cold-grade ECO on the base's final database, to `build/ppc_rx_cold` |
+| `make views` | the hand-off views of both revisions in `build/views` (GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC), read back by `make check-views` |
+| `make path-groups` | the worst path of each path group on the final layout, per mode |
 | `python3 model/gen_cases.py` | writes the testbench's cases into tests/cases |
 
 Build results go to build/, which may be a link to a cache folder.
