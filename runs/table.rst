@@ -53,3 +53,30 @@ fast corner. The record of each run is in the file named in the first column.
      - 14 edges over the adjusted capacity, none over the physical
      - 0 (router), 0 (KLayout deck)
      - 2.00
+   * - r09_cold_eco (E1, one round)
+     - 0dd0ac4 (10% margin)
+     - cold ECO, routed
+     - +0.598 (flow extraction, cold)
+     - 0
+     - +0.055 at 60 ps
+     - 66 edges over the adjusted capacity, none over the physical
+     - 0 (router); 15 pins over 0.8 ns
+     - 407 cells touched
+   * - r09_cold_eco (E2, two rounds)
+     - 0dd0ac4
+     - cold ECO, routed, frozen/slack/electrical sign-off
+     - +0.357 (sign-off, func)
+     - 0
+     - +0.056 at 60 ps (sign-off, func)
+     - 121 edges over the adjusted capacity in round 1, none over the physical
+     - 0 (router); 0 pins over 0.8 ns
+     - 2.01; 710 cells added or resized
+   * - r10_clean_signoff_base
+     - 9fef8ef
+     - GDS from a clean checkout, whole sign-off (PASS)
+     - +0.579 (sign-off, func)
+     - 0
+     - +0.076 (sign-off, func)
+     - as r06 (same layout)
+     - 0 (router), 0 (KLayout deck)
+     - 2.00
