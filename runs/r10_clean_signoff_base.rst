@@ -18,7 +18,7 @@ Report lines (excerpt)::
           grid, equiv, crossings, macros (11), parasitics, electrical (28),
           slack (57), corners, exceptions, clocks (18), constrained, sdc,
           gatesim (24), power, rtl, routing, mutants, lvs (11), drc, ir, goals
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked copy beside the clone, so nothing was compared)
     slack   setup/func/slow_1p08V_125C     +0.579 ns  scan_in[7] to u_reg_port.reg_rdata[4]/SCD
             hold/func/fast_1p32V_m40C      +0.076 ns  reg_addr[1] to u_reg_port.held_addr[1]/D
             hold/shift/fast_1p32V_m40C     +0.100 ns  scan_in[4] to u_sample_in.inst_data[596]/SCD
@@ -64,7 +64,7 @@ The project's own checks in the same target::
     PASS  hold buffers: 84 cells, 610 um2 of 2004522 um2 of cells, 0.03% (limit 2.0%)
     floorplan check: all ok; utilization 68.8% after placement, 8 chains
     PASS  TM2.bR: no wide TopMetal2 lines closer than 5.0 um
-    eqcheck verdict EQUIVALENT on build/ppc_rx/final.v
+    equiv: build/ppc_rx/final.v proved equivalent to the RTL (exit 0)
     scan: 8 chains of 2,022 and 2,023 flops, 0 bits differ; BENCH PASS
     xcheck: RTL and synthesized netlist, 334 samples, 0 unknown control outputs
 
