@@ -14,3 +14,19 @@ ppc_rx,setup_slack_ns,0.579478
 ppc_rx,synth_cells,98798
 ppc_rx,timed_endpoints,111359
 ppc_rx,wire_length_um,6.92414e+06
+ppc_rx_cold,bench_block_cycles,49530
+ppc_rx_cold,bench_tready_low_cycles,34129
+ppc_rx_cold,cell_area_um2,2.00824e+06
+ppc_rx_cold,core_area_um2,6.57587e+06
+ppc_rx_cold,die_area_um2,6.61979e+06
+ppc_rx_cold,eco_cells,710
+ppc_rx_cold,excepted_endpoints,14672
+ppc_rx_cold,exceptions,13
+ppc_rx_cold,hold_slack_ns,0.056412
+ppc_rx_cold,max_delays_ns,47.843
+ppc_rx_cold,period_ns,7.843
+ppc_rx_cold,power_mw,151.929
+ppc_rx_cold,setup_slack_ns,0.356658
+ppc_rx_cold,synth_cells,98798
+ppc_rx_cold,timed_endpoints,111359
+ppc_rx_cold,wire_length_um,6.91942e+06
