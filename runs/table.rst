@@ -80,3 +80,12 @@ fast corner. The record of each run is in the file named in the first column.
      - as r06 (same layout)
      - 0 (router), 0 (KLayout deck)
      - 2.00
+   * - r11_clean_signoff_cold
+     - f9bff6b
+     - cold ECO from a clean checkout, whole sign-off (PASS)
+     - +0.357 (sign-off, func)
+     - 0
+     - +0.056 at 60 ps (sign-off, func)
+     - as r09 E2 (same layout)
+     - 0 (router), 0 (KLayout deck)
+     - 2.01; 710 cells added or resized

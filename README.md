@@ -21,27 +21,27 @@ base's routed database (hold uncertainty 60 ps, transition 0.8 ns; plan,
 Cold-grade ECO), with the same outline, pins, grid and clock tree.
 
 Base figures are from the whole sign-off run of a clean checkout of commit
-9fef8ef (runs/r10_clean_signoff_base.rst), which ended `SIGNOFF PASS`. Cold
-figures are from sign-off's frozen, slack, electrical, clocks, sdc and
-constrained checks on the cold layout that commit 9fef8ef builds
-(runs/r09_cold_eco.rst); the cold revision's whole sign-off run has not
-finished yet.
+9fef8ef (runs/r10_clean_signoff_base.rst), cold figures from that of commit
+f9bff6b, whose ECO rebuilt the same cold layout (runs/r11_clean_signoff_cold.rst).
+Both ended `SIGNOFF PASS`. Skew and utilization come from the flow's own
+reports of those builds.
 
-| target | limit (base / cold) | base `ppc_rx` | cold `ppc_rx_cold` |
+| target | limit (base / cold) | base `ppc_rx` (r10) | cold `ppc_rx_cold` (r11) |
 |---|---|---|---|
 | func setup, slow corner, 5% OCV, 235 ps | no negative slack | +0.579 ns | +0.357 ns |
 | func hold, fast corner | 40 / 60 ps uncertainty | +0.076 ns | +0.056 ns |
-| shift and capture hold, fast | 40 / 60 ps | +0.098 ns | +0.076 ns |
+| shift and capture setup, slow / hold, fast | no negative slack | +17.779 / +0.098 ns | +17.793 / +0.076 ns |
 | core-net transition | 1.2 / 0.8 ns | worst 1.073 ns, 0 over | worst 0.752 ns, 0 over |
-| clock-pin slew at typical | 150 ps | 89.3 ps | not changed by the ECO (clocks check passed) |
-| skew within a gate group, slow | 150 ps | 137.4 ps slow, 128.4 ps fast (flow's clock report) | same tree |
+| clock-pin slew at typical | 150 ps | 89.3 ps | 89.8 ps |
+| skew within a gate group, slow / fast | 150 ps | 137.4 / 128.4 ps | 144.3 / 124.4 ps |
 | hold buffers | under 2% of cell area | 0.03% (84 cells) | 0.03% (89 cells) |
-| static IR drop, fed at TopMetal2 crossings | 2% per rail | VDD 0.042%, VSS 0.041% | not yet run |
-| DRC, LVS, routing, antennas | clean | clean | router and antenna clean; DRC, LVS not yet run |
+| static IR drop, fed at TopMetal2 crossings | 2% per rail | VDD 0.042%, VSS 0.041% | VDD 0.042%, VSS 0.041% |
+| DRC, LVS, routing, antennas | clean | clean | clean |
 | cells added plus resized by the ECO | 3,000 | | 710 (294 added, 416 resized, 0 removed) |
-| outline, die bounding box | L within 7 mm2; 6,650,000 um2 | 5.70 mm2 of L; 6,619,788 um2 | frozen |
+| outline, die bounding box | L within 7 mm2; 6,650,000 um2 | 5.70 mm2 of L; 6,619,788 um2 | frozen (0 changes) |
 | utilization over the L | 62% at the start | 62.0% floorplan, 68.8% placed | 70.0% final |
-| block period (bench_block_cycles) | 52,000 cycles at six lanes | 49,530 | same logic |
+| block period (bench_block_cycles) | 52,000 cycles at six lanes | 49,530 | 49,530 |
+| power on the workload, typical | | 151.9 mW | 151.9 mW |
 | line and branch coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% and 99.8%; 29 of 30 and 18 of 20 | same RTL |
 
 Worst setup and hold margin of each path group on the base layout, from the
@@ -64,15 +64,18 @@ group has less than 0.25 ns of setup margin.
 
 ## Status
 
-The base revision is signed off: one `make signoff-base` from a clean
-checkout ended `SIGNOFF PASS` and every own check passed (runs/r10). The
-cold revision is built by `make eco` and passes the checks named above; its
-whole sign-off run, the release runs and release 1.0 are open. The four-state
-check reads `scan_out` unknown after reset on either layout netlist, because
-the chains end on data registers without a reset; it passes on the RTL and
-the synthesized netlist, and the cold revision's run of it on its layout
-netlist is listed in signoff/pending. The RTL is frozen at commit 54e4a40
-(doc/plan.rst, RTL freeze).
+Both revisions are signed off. `make signoff-base` and `make signoff-cold`
+from clean checkouts each ended `SIGNOFF PASS` (runs/r10, runs/r11), and every
+own check passed except one listed miss: the four-state check reads
+`scan_out` unknown after reset on either layout netlist, because the chains
+end on data registers without a reset. It passes on the RTL and the
+synthesized netlist, and the cold revision's run of it on its layout netlist
+stands in signoff/pending. The release runs (`signoff run --release` on both
+configurations) and release 1.0 (doc/release.rst) are open until those runs
+end. Weak points: the cold revision keeps 5.7 ps of gate-group skew margin at
+slow, and its slew repair took 0.22 ns of setup from a lane multiplier path
+(runs/r09_cold_eco.rst). The RTL is frozen at commit 54e4a40 (doc/plan.rst,
+RTL freeze).
 
 ## Documents
 
