@@ -70,9 +70,8 @@ own check passed except one listed miss: the four-state check reads
 `scan_out` unknown after reset on either layout netlist, because the chains
 end on data registers without a reset. It passes on the RTL and the
 synthesized netlist, and the cold revision's run of it on its layout netlist
-stands in signoff/pending. The release runs (`signoff run --release` on both
-configurations) and release 1.0 (doc/release.rst) are open until those runs
-end. Weak points: the cold revision keeps 5.7 ps of gate-group skew margin at
+stands in signoff/pending. `signoff run --release` then passed on both configurations
+(runs/r12), and release 1.0 is named in doc/release.rst. Weak points: the cold revision keeps 5.7 ps of gate-group skew margin at
 slow, and its slew repair took 0.22 ns of setup from a lane multiplier path
 (runs/r09_cold_eco.rst). The RTL is frozen at commit 54e4a40 (doc/plan.rst,
 RTL freeze).
@@ -84,6 +83,7 @@ RTL freeze).
 - doc/interface.rst: ports, streams, registers, resets; what verification is
   written from.
 - doc/design_review.rst: the review findings and what covers each.
+- doc/release.rst: release 1.0, its contents, figures and what was not run.
 - doc/integration.rst: integration notes for the chip (outline and keep-outs,
   pins, supplies and IR share, clocks, resets, test, views, the two revisions).
 - runs/: the table of runs and a record of each run that decided something.
