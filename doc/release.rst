@@ -7,7 +7,7 @@ stepping, and the cold-grade revision ``ppc_rx_cold`` for the next, an ECO on
 the base's routed database with hold uncertainty 60 ps and a transition limit
 of 0.8 ns. Both have the same outline, pins, supply grid and clock tree.
 
-The release is commit RELEASE_COMMIT. The base layout was built from a
+The release is commit 18793e9. The base layout was built from a
 clean checkout of commit 9fef8ef and the cold layout from one of commit
 f9bff6b, and the release runs ran on commit c918d01 with those builds. From
 9fef8ef to the release, no file that a flow stage, the ECO or a sign-off
