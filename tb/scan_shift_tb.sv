@@ -48,30 +48,40 @@ module scan_shift_tb;
 
   always #(TEST_PERIOD / 2) test_clk = ~test_clk;
 
-  // CHAINS FROM THE NETLIST
+  // CHAINS FROM THE VIEW
+  int chains;
   int cycles;
   int pattern;
   int length [CHAINS];
   int invert [CHAINS];
+  int longest;
 
   initial begin
-    if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("pattern=%d", pattern)) begin
-      $fatal(1, "BENCH FAIL +cycles and +pattern are not given");
+    if (!$value$plusargs("chains=%d", chains) || !$value$plusargs("cycles=%d", cycles) ||
+        !$value$plusargs("pattern=%d", pattern)) begin
+      $fatal(1, "BENCH FAIL +chains, +cycles and +pattern are not given");
+    end
+    if (chains != CHAINS) begin
+      $fatal(1, "BENCH FAIL the view lists %0d chains, the block has %0d", chains, CHAINS);
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
           !$value$plusargs($sformatf("invert%0d=%%d", chain), invert[chain])) begin
         $fatal(1, "BENCH FAIL chain %0d has no +length or +invert", chain);
       end
+      if (length[chain] > longest) longest = length[chain];
     end
   end
 
   // SHIFT
   // Each output is sampled and each input changed at the falling edge, so a
-  // bit sent in cycle t appears at scan_out in cycle t + length.
+  // bit sent in cycle t appears at scan_out in cycle t + length. Once every
+  // chain is full the registers are read a quarter period later, after the
+  // clock tree has opened the lockup latch.
   logic [CHAINS-1:0] sent [];
   logic [CHAINS-1:0] seen [];
   logic [31:0]       lfsr [CHAINS];
+  int                now;
 
   initial begin
     #1;
@@ -88,10 +98,53 @@ module scan_shift_tb;
         sent[t][chain] = lfsr[chain][0];
       end
       scan_in = sent[t];
+      if (t >= longest && t < longest + pattern) begin
+        #(TEST_PERIOD / 4);
+        now = t;
+        read_registers();
+      end
     end
     check_chains();
     $finish;
   end
+
+  // REGISTERS FROM THE VIEW
+  // In cycle t the register at position p holds the bit sent in cycle
+  // t - 1 - p. Reading over pattern cycles tells any two positions apart,
+  // because no two 64-bit windows of the LFSR sequence are equal or
+  // complementary.
+  int listed [CHAINS];
+  int wrong_bits [CHAINS];
+  int reported;
+  bit counted;
+
+  function automatic void check_register(int chain, int position, logic inverted, logic value, string name);
+    if (!counted) listed[chain]++;
+    if (value !== (sent[now - 1 - position][chain] ^ inverted)) begin
+      wrong_bits[chain]++;
+      if (reported < 12) begin
+        $display("chain %0d: register %0d %s holds %b in cycle %0d, the view predicts %b",
+                 chain, position, name, value, now, sent[now - 1 - position][chain] ^ inverted);
+        reported++;
+      end
+    end
+  endfunction
+
+  function automatic void check_latch(int chain, int position, logic inverted, logic value, string name);
+    if (value !== (sent[now - 1 - position][chain] ^ inverted)) begin
+      wrong_bits[chain]++;
+      if (reported < 12) begin
+        $display("chain %0d: lockup latch %s behind register %0d holds %b in cycle %0d, the view predicts %b",
+                 chain, name, position, value, now, sent[now - 1 - position][chain] ^ inverted);
+        reported++;
+      end
+    end
+  endfunction
+
+  task automatic read_registers();
+`include "scan_registers.svh"
+    counted = 1'b1;
+  endtask
 
   // CHECK
   // A chain's measured length is the first cycle in which its output is no
@@ -114,11 +167,14 @@ module scan_shift_tb;
       if (measured < 0) begin
         $display("chain %0d: scan_out[%0d] stays unknown for %0d cycles", chain, chain, cycles);
       end else begin
-        $display("chain %0d: length %0d in simulation, %0d in the netlist; %0d of %0d bits differ",
-                 chain, measured, length[chain], mismatches, compared);
+        $display("chain %0d: length %0d in simulation, %0d in the view; %0d of %0d bits differ at scan_out; %0d registers listed, %0d register bits differ",
+                 chain, measured, length[chain], mismatches, compared, listed[chain], wrong_bits[chain]);
       end
       if (measured != length[chain] || mismatches != 0 || compared < pattern) begin
         $error("chain %0d does not shift the pattern from scan_in[%0d] to scan_out[%0d]", chain, chain, chain);
+        failures++;
+      end else if (listed[chain] != length[chain] || wrong_bits[chain] != 0) begin
+        $error("chain %0d does not hold the pattern in the order of the view", chain);
         failures++;
       end
     end
