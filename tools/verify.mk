@@ -17,18 +17,30 @@ LAYOUT_STAGE ?= $(lastword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(BU
 LAYOUT_NETLIST ?= $(if $(wildcard $(BUILD)/$(LAYOUT_STAGE).v),$(BUILD)/$(LAYOUT_STAGE).v,$(CHECKS)/$(LAYOUT_STAGE).v)
 
 # SCAN SHIFT
+# The chain view is written from the netlist next to the run, unless
+# SCAN_VIEW names one, and the bench takes the chain order from the view.
 SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 SCAN_DIR = $(CHECKS)/scan/$(basename $(notdir $(SCAN_NETLIST)))
+SCAN_VIEW ?=
+SCAN_THREADS ?= 4
 
-.PHONY: scan
+.PHONY: scan test-scan-view
 scan: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_shift $(SCAN_NETLIST) $(SCAN_DIR) --models $(CELL_MODELS); trace=$$?; \
-	  $(call SIM_RUN,scan_shift_tb) -f $(SCAN_DIR)/chains.f tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) \
-	    > $(SCAN_DIR)/sim.log 2>&1; sim=$$?; \
-	  grep -h '^chain\|BENCH\|ERROR\|[Ee]rror:' $(SCAN_DIR)/sim.log | head -24; \
-	  echo "scan: $(SCAN_NETLIST) trace exit $$trace, simulation exit $$sim"; \
-	  test $$trace -eq 0 && test $$sim -eq 0
+	@rm -f $(SCAN_DIR)/chains.f $(SCAN_DIR)/scan_registers.svh $(if $(SCAN_VIEW),,$(SCAN_DIR)/scan_chains.txt)
+	$(if $(SCAN_VIEW),,python3 scripts/scan_view.py $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.txt --models $(CELL_MODELS))
+	python3 scripts/scan_shift $(or $(SCAN_VIEW),$(SCAN_DIR)/scan_chains.txt) $(SCAN_DIR)
+	$(call SIM_RUN,scan_shift_tb) --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) -f $(SCAN_DIR)/chains.f +incdir+$(SCAN_DIR) \
+	  tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) > $(SCAN_DIR)/sim.log 2>&1; sim=$$?; \
+	  grep -h '^chain\|BENCH\|ERROR\|[Ee]rror' $(SCAN_DIR)/sim.log | head -40; \
+	  echo "scan: $(SCAN_NETLIST) simulation exit $$sim"; exit $$sim
+
+# Faults made at run time from a netlist and its true view, each run through
+# the view script or the bench.
+SCAN_FAULT_NETLIST ?= build/$(DESIGN)/final.v
+SCAN_FAULT_WORK ?= build/scan_view_faults
+test-scan-view:
+	python3 tests/scan_view_faults.py $(SCAN_FAULT_NETLIST) --work $(SCAN_FAULT_WORK) --models $(CELL_MODELS)
 
 # FOUR-STATE RESET
 XCHECK_RTL ?= $(RTL)
