@@ -19,7 +19,7 @@ VIEW_TIME = /usr/bin/time -a -o $(patsubst %/work,%,$(@D))/times.log -f '%e s $(
 $(VIEWS)/%: PNR_THREADS = $(VIEW_THREADS)
 
 view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v _pg.v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
-  $(VIEW_MODES:%=.%.sdc))
+  $(VIEW_MODES:%=.%.sdc) _scan_chains.txt)
 
 define revision_views
 $(VIEWS)/$(1)/$(1).gds: $(call layout_file,$(1),final.gds)
@@ -55,6 +55,10 @@ $(VIEWS)/$(1)/$(1).%.sdc: $(call layout_file,$(1),final.odb) $(call layout_file,
 	@mkdir -p $$(@D)/work
 	FLOW_VIEW=sdc FLOW_MODE=$$* FLOW_SDC=constraints/$(1).$$*.sdc $(call view_env,$(1)) $$(VIEW_TIME) $$(PNR_RUN) flow/views.tcl \
 	  > $$(@D)/work/sdc_$$*.log 2>&1 || { tail -20 $$(@D)/work/sdc_$$*.log; exit 1; }
+
+$(VIEWS)/$(1)/$(1)_scan_chains.txt: $(call layout_file,$(1),final.v) scripts/scan_view.py scripts/netlist.py
+	@mkdir -p $$(@D)
+	$$(VIEW_TIME) python3 scripts/scan_view.py $$< $$@ --models $$(CELL_MODELS)
 endef
 
 view_env = FLOW_VIEWS=$(VIEWS)/$(1) FLOW_REVISION=$(1) FLOW_BUILD=build/$(1) FLOW_INPUT=$(call layout_file,$(1),final.odb) \
