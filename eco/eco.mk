@@ -1,17 +1,15 @@
 # COLD-GRADE ECO
-# A scripted stage on the base's final routed database (doc/plan.rst,
-# Cold-grade ECO). It writes the cold revision under build/ppc_rx_cold with
-# the same stage names, so that the reports and checks read it as they read
-# the base.
+# A scripted stage on a base revision's final routed database (doc/plan.rst,
+# Cold-grade ECO). It writes the cold revision with the same stage names, so
+# that the reports and checks read it as they read the base. Release 1.0's
+# cold revision is built on base 1.0 (build/ppc_rx), and release 1.1's on
+# base 1.1, the metal-only ECO below.
 COLD := build/$(DESIGN)_cold
+BASE_11 := build/$(DESIGN)_11
+COLD_11 := build/$(DESIGN)_cold_11
 SDC_COLD := $(wildcard constraints/$(DESIGN)_cold.*.sdc)
 ECO_SCRIPTS := eco/cold.tcl eco/settings.tcl flow/setup.tcl flow/settings.tcl flow/report.tcl \
   flow/clock_report.tcl $(EXTRACT_SCRIPTS)
-COLD_ENV = FLOW_BUILD=$(COLD) FLOW_SDC=constraints/$(DESIGN)_cold.func.sdc FLOW_HOOKS=$(PNR_HOOKS)
-
-.PHONY: eco eco-gds
-eco: $(COLD)/final.def
-eco-gds: $(COLD)/final.gds
 
 define extract_in
 	FLOW_DEF=$(1)/$(2).def FLOW_SPEF=$(1)/$(2) openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl \
@@ -19,28 +17,94 @@ define extract_in
 	@grep -h '^scale_spef:' $(1)/$(2)_extract.log
 endef
 
-$(COLD)/eco.stamp: $(BUILD)/final.def FORCE
-	$(call stamp,$(BUILD)/final.def $(ECO_SCRIPTS) $(HOOKS) $(SDC_ALL) $(SDC_COLD),$(PNR_RUN) $(COLD_ENV))
+define report_in
+	$(3) FLOW_INPUT=$(1)/final.odb FLOW_SPEF=$(1)/final FLOW_STAGE=final $(PNR_RUN) flow/report.tcl \
+	  > $(1)/final_report.log 2>&1 || { tail -20 $(1)/final_report.log; exit 1; }
+	$(3) FLOW_INPUT=$(1)/final.odb FLOW_SPEF=$(1)/final FLOW_STAGE=final $(PNR_RUN) flow/clock_report.tcl \
+	  > $(1)/final_clock.log 2>&1 || { tail -20 $(1)/final_clock.log; exit 1; }
+	@cat $(1)/reports/final_slack.rpt
+endef
 
-$(COLD)/final.def: $(COLD)/eco.stamp
-	$(COLD_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final ECO_STAGE=eco1 $(PNR_RUN) eco/cold.tcl \
-	  > $(COLD)/eco1.log 2>&1 || { tail -20 $(COLD)/eco1.log; exit 1; }
-	@grep -h '^eco:' $(COLD)/eco1.log
-	$(call extract_in,$(COLD),eco1)
-	$(COLD_ENV) FLOW_INPUT=$(COLD)/eco1.odb FLOW_SPEF=$(COLD)/eco1 ECO_STAGE=final $(PNR_RUN) eco/cold.tcl \
-	  > $(COLD)/eco2.log 2>&1 || { tail -20 $(COLD)/eco2.log; exit 1; }
-	@grep -h '^eco:' $(COLD)/eco2.log
-	$(call extract_in,$(COLD),final)
-	$(COLD_ENV) FLOW_INPUT=$(COLD)/final.odb FLOW_SPEF=$(COLD)/final FLOW_STAGE=final $(PNR_RUN) flow/report.tcl \
-	  > $(COLD)/final_report.log 2>&1 || { tail -20 $(COLD)/final_report.log; exit 1; }
-	$(COLD_ENV) FLOW_INPUT=$(COLD)/final.odb FLOW_SPEF=$(COLD)/final FLOW_STAGE=final $(PNR_RUN) flow/clock_report.tcl \
-	  > $(COLD)/final_clock.log 2>&1 || { tail -20 $(COLD)/final_clock.log; exit 1; }
-	@cat $(COLD)/reports/final_slack.rpt
+define gds_in
+$(1)/gds.stamp: $(1)/final.def FORCE
+	$$(call stamp,$(1)/final.def flow/merge_gds.py,)
 
-$(COLD)/gds.stamp: $(COLD)/final.def FORCE
-	$(call stamp,$(COLD)/final.def flow/merge_gds.py,)
+$(1)/final.gds: $(1)/gds.stamp
+	klayout -zz -r flow/merge_gds.py -rd design_def=$(1)/final.def -rd gds=$$@ -rd top=$(DESIGN) \
+	  > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	@tail -1 $(1)/gds.log
+endef
 
-$(COLD)/final.gds: $(COLD)/gds.stamp
-	klayout -zz -r flow/merge_gds.py -rd design_def=$(COLD)/final.def -rd gds=$@ -rd top=$(DESIGN) \
-	  > $(COLD)/gds.log 2>&1 || { tail -20 $(COLD)/gds.log; exit 1; }
-	@tail -1 $(COLD)/gds.log
+# Arguments: base folder, cold folder, settings for the ECO script.
+define cold_eco
+$(2)/eco.stamp: $(1)/final.def FORCE
+	$$(call stamp,$(1)/final.def $$(ECO_SCRIPTS) $$(HOOKS) $$(SDC_ALL) $$(SDC_COLD),$$(PNR_RUN) $$(call cold_env,$(2)) $(3))
+
+$(2)/final.def: $(2)/eco.stamp
+	$$(call cold_env,$(2)) $(3) FLOW_INPUT=$(1)/final.odb FLOW_SPEF=$(1)/final ECO_STAGE=eco1 $$(PNR_RUN) eco/cold.tcl \
+	  > $(2)/eco1.log 2>&1 || { tail -20 $(2)/eco1.log; exit 1; }
+	@grep -h '^eco:' $(2)/eco1.log
+	$$(call extract_in,$(2),eco1)
+	$$(call cold_env,$(2)) $(3) FLOW_INPUT=$(2)/eco1.odb FLOW_SPEF=$(2)/eco1 ECO_STAGE=final $$(PNR_RUN) eco/cold.tcl \
+	  > $(2)/eco2.log 2>&1 || { tail -20 $(2)/eco2.log; exit 1; }
+	@grep -h '^eco:' $(2)/eco2.log
+	$$(call extract_in,$(2),final)
+	$$(call report_in,$(2),,$$(call cold_env,$(2)))
+
+$$(eval $$(call gds_in,$(2)))
+endef
+cold_env = FLOW_BUILD=$(1) FLOW_SDC=constraints/$(DESIGN)_cold.func.sdc FLOW_HOOKS=$(PNR_HOOKS)
+
+$(eval $(call cold_eco,$(BUILD),$(COLD),))
+$(eval $(call cold_eco,$(BASE_11),$(COLD_11),))
+
+.PHONY: eco eco-gds eco-11 eco-11-gds
+eco: $(COLD)/final.def
+eco-gds: $(COLD)/final.gds
+eco-11: $(COLD_11)/final.def
+eco-11-gds: $(COLD_11)/final.gds
+
+# METAL-ONLY ECO
+# Release 1.1's base (doc/plan.rst, Metal-only ECO): scan links rewired on
+# base 1.0's final routed layout, with no cell changed and every other wire
+# held. The layer comparison fails where a layer outside those that the
+# changed nets were routed on differs from base 1.0.
+SCAN_END_SCRIPTS := eco/scan_end.tcl eco/scan_end_final.tcl eco/scan_end_moves.txt eco/settings.tcl \
+  flow/settings.tcl scripts/def_splice.py flow/setup.tcl flow/report.tcl flow/clock_report.tcl $(EXTRACT_SCRIPTS)
+BASE_11_ENV = FLOW_BUILD=$(BASE_11) FLOW_SDC=$(SDC_FUNC) FLOW_HOOKS=$(PNR_HOOKS)
+METAL_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+.PHONY: metal-eco metal-eco-gds metal-eco-layers metal-eco-links test-gds-xor
+metal-eco: $(BASE_11)/final.def
+metal-eco-gds: $(BASE_11)/final.gds
+
+$(BASE_11)/scan_end.stamp: $(BUILD)/final.def FORCE
+	$(call stamp,$(BUILD)/final.def $(SCAN_END_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(BASE_11_ENV))
+
+$(BASE_11)/final.def: $(BASE_11)/scan_end.stamp
+	$(BASE_11_ENV) ECO_BASE_DEF=$(BUILD)/final.def ECO_MOVES=eco/scan_end_moves.txt $(PNR_RUN) eco/scan_end.tcl \
+	  > $(BASE_11)/scan_end.log 2>&1 || { tail -20 $(BASE_11)/scan_end.log; exit 1; }
+	@grep -h '^scan_end:' $(BASE_11)/scan_end.log
+	python3 scripts/def_splice.py $(BUILD)/final.def $(BASE_11)/scan_end_scratch.def $(BASE_11)/scan_end_nets.txt $@
+	$(BASE_11_ENV) $(PNR_RUN) eco/scan_end_final.tcl > $(BASE_11)/final.log 2>&1 || { tail -20 $(BASE_11)/final.log; exit 1; }
+	$(call extract_in,$(BASE_11),final)
+	$(call report_in,$(BASE_11),,$(BASE_11_ENV))
+
+$(eval $(call gds_in,$(BASE_11)))
+
+metal-eco-layers: $(BUILD)/final.gds $(BASE_11)/final.gds
+	$(PYTHON_EXE) scripts/gds_xor.py $(BUILD)/final.gds $(BASE_11)/final.gds --may-change $(METAL_LAYERS) \
+	  --report $(BASE_11)/reports/gds_xor.rpt
+
+# Slack at every scan input on a changed net, and at every scan output, in
+# each mode.
+metal-eco-links: $(BASE_11)/final.def
+	for mode in $(MODES); do \
+	  FLOW_BUILD=$(BASE_11) FLOW_SDC=constraints/$(DESIGN).$$mode.sdc FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(BASE_11)/final.odb \
+	    FLOW_SPEF=$(BASE_11)/final $(PNR_RUN) eco/scan_links.tcl > $(BASE_11)/scan_links_$$mode.log 2>&1 \
+	    || { tail -5 $(BASE_11)/scan_links_$$mode.log; exit 1; }; \
+	  grep -h '^scan links:' $(BASE_11)/scan_links_$$mode.log; \
+	done
+
+test-gds-xor:
+	$(PYTHON_EXE) tests/gds_xor_faults.py --work build/gds_xor_faults

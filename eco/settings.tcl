@@ -6,3 +6,8 @@ set eco_hold_margin 0.02          ;# ns over the 60 ps uncertainty
 set eco_delay_cell sg13g2_dlygate4sd3_1
 set eco_antenna_rounds 3
 set eco_clock_cells {^sg13g2_(buf|inv|dlygate\w*|slgcp)_}
+
+# METAL-ONLY ECO (eco/scan_end.tcl)
+set scan_end_min_layer Metal2     ;# layers that the changed scan nets may take
+set scan_end_max_layer Metal5
+set scan_end_spacing 2            ;# times the layer's spacing, on the changed nets
