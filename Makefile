@@ -159,11 +159,39 @@ include tools/equiv.mk tools/verify.mk
 include eco/eco.mk
 
 # SIGN-OFF
-# Both revisions from their stages to GDS, the whole sign-off run of each,
-# then the project's own checks of what the command does not measure.
-.PHONY: signoff signoff-base signoff-cold
-signoff: signoff-base signoff-cold
+# Release 1.1: base 1.1, the metal-only ECO on base 1.0, and cold 1.1, the
+# cold-grade ECO on base 1.1, each from its stages to GDS, the whole sign-off
+# run, then the project's own checks of what the command does not measure.
+# The four-state check runs on each layout netlist.
+.PHONY: signoff signoff-base signoff-cold signoff-base-11 signoff-cold-11
+signoff: signoff-base-11 signoff-cold-11
 
+signoff-base-11: metal-eco-gds gds
+	signoff run signoff/$(DESIGN)_11.toml -j 10 $(SIGNOFF_FLAGS)
+	$(MAKE) metal-eco-layers metal-eco-links
+	python3 scripts/layout_gate.py --build $(BASE_11) --routed scan_end --prefix base11/
+	python3 scripts/check_hold_share.py $(BASE_11)/final.def
+	python3 scripts/check_floorplan.py $(BASE_11)/final.def
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(BASE_11)/final.gds
+	$(MAKE) equiv NETLIST=$(BASE_11)/final.v CHECKS=$(BASE_11)/checks
+	$(MAKE) scan SCAN_NETLIST=$(BASE_11)/final.v CHECKS=$(BASE_11)/checks
+	$(MAKE) xcheck XCHECK_NETLIST=$(BASE_11)/final.v CHECKS=$(BASE_11)/checks
+
+signoff-cold-11: eco-11-gds
+	signoff run signoff/$(DESIGN)_cold_11.toml -j 10 $(SIGNOFF_FLAGS)
+	python3 scripts/layout_gate.py --build $(COLD_11) --routed final --prefix cold11/
+	$(MAKE) eco-touched ECO_BASE_DEF=$(BASE_11)/final.def ECO_DEF=$(COLD_11)/final.def
+	python3 scripts/check_hold_share.py $(COLD_11)/final.def
+	python3 scripts/check_floorplan.py $(COLD_11)/final.def
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(COLD_11)/final.gds
+	$(MAKE) equiv NETLIST=$(COLD_11)/final.v CHECKS=$(COLD_11)/checks
+	$(MAKE) scan SCAN_NETLIST=$(COLD_11)/final.v CHECKS=$(COLD_11)/checks
+	$(MAKE) xcheck XCHECK_NETLIST=$(COLD_11)/final.v CHECKS=$(COLD_11)/checks
+
+# Release 1.0, kept buildable. Its layout netlists read scan_out unknown
+# after reset in the four-state check, the miss that release 1.1 mends
+# (doc/release.rst), so a failure there is printed and does not stop these
+# targets.
 signoff-base: gds picture
 	signoff run signoff/$(DESIGN).toml -j 10 $(SIGNOFF_FLAGS)
 	python3 scripts/layout_gate.py --build $(BUILD)
@@ -172,12 +200,8 @@ signoff-base: gds picture
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD)/final.gds
 	$(MAKE) equiv NETLIST=$(BUILD)/final.v
 	$(MAKE) scan SCAN_NETLIST=$(BUILD)/final.v
-	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/synth.v
+	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/final.v || echo "xcheck: FAIL on release 1.0's base layout netlist (doc/release.rst, Release 1.0)"
 
-# The gate-group skew and insertion report runs in the ECO stage and fails
-# it over the limit, as in the base's final stage. The four-state check runs
-# on the layout netlist, where scan_out comes from chain-end flops, and a
-# miss there passes only while signoff/pending lists it.
 signoff-cold: eco-gds
 	signoff run signoff/$(DESIGN)_cold.toml -j 10 $(SIGNOFF_FLAGS)
 	python3 scripts/layout_gate.py --build $(COLD) --routed final --prefix cold/
@@ -188,7 +212,7 @@ signoff-cold: eco-gds
 	$(MAKE) equiv NETLIST=$(COLD)/final.v CHECKS=$(COLD)/checks
 	$(MAKE) scan SCAN_NETLIST=$(COLD)/final.v CHECKS=$(COLD)/checks
 	$(MAKE) xcheck XCHECK_NETLIST=$(COLD)/final.v CHECKS=$(COLD)/checks \
-	  || { grep -q '^cold/xcheck ' signoff/pending && echo "xcheck: listed in signoff/pending"; }
+	  || echo "xcheck: FAIL on release 1.0's cold layout netlist (doc/release.rst, Release 1.0)"
 
 # ECO TOUCHED CELLS
 # The cold-grade ECO's added, resized, removed and moved cells against the

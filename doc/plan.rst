@@ -686,3 +686,51 @@ legalized to the channel mouth, where it drives a longer wire than the repair
 priced, so a second round runs on the first round's routed and extracted
 wires. The cold revision adds 294 buffers and resizes 416 cells
 (runs/r09_cold_eco.rst).
+
+Metal-only ECO
+--------------
+
+Release 1.0's scan chains 0, 1 and 3 to 6 end on data registers whose reset
+is tied off, so ``scan_out`` is unknown after reset in the four-state check of
+the layout netlist. The chip simulates that netlist with its own reset and X
+checks, and release 1.0 is treated as taped out. Release 1.1 therefore mends
+its base by metal alone (``make metal-eco``, ``eco/scan_end.tcl``), and the
+cold-grade ECO runs again, unchanged, on the mended base.
+
+For each such chain, one ``core_clk`` register with an asynchronous reset is
+moved to the end of the chain by rewiring three pins: its successor's scan
+input takes the net that fed its own, its scan input takes the old last
+register's output, and the first cell of the path to ``scan_out`` that serves
+no other load takes its output. No cell is added, removed, resized or moved,
+and fill stays. The registers (``eco/scan_end_moves.txt``) are control bits
+where a control bit is close enough:
+
+=====  =================================================  =================  =====================
+Chain  Moved register                                     From old end (um)  To scan_out path (um)
+=====  =================================================  =================  =====================
+0      ``g_pair[0].u_pair.line_we_q``                     117                745
+1      ``g_pair[0].u_pair.g_lane[0].u_lane.delta_valid``  469                765
+3      ``u_dfe.fb_tap[560]``                              548                578
+4      ``u_seq.tracking``                                 250                364
+5      ``u_sample_in.framing_set``                        96                 105
+6      ``g_pair[5].u_pair.g_lane[0].u_lane.sum_valid``    261                701
+=====  =================================================  =================  =====================
+
+Chain 3's control registers lie 1,400 um from its ``scan_out`` buffer, and a
+single-drive flop reached 1.47 ns of transition there, so chain 3 takes a DFE
+feedback tap, which resets to zero like the taps that end chains 2 and 7.
+
+Only the changed nets may be routed again. The script reads base 1.0's DEF,
+makes every other routed net special with its own shapes, which the routers
+avoid but never move, and routes the 19 changed nets. A first run routed them
+beside held wires for most of their length. Coupling was then two thirds of
+the load of chain 1's new link, whose transition reached 1.25 ns against the
+1.2 ns limit, so the changed nets get a rule of twice the usual spacing on
+Metal2 to Metal5. ``scripts/def_splice.py`` puts the changed nets' entries and
+the new rule into base 1.0's DEF and leaves every other line as it was.
+``scripts/gds_xor.py`` compares the two GDS files layer by layer, and
+``make metal-eco-layers`` fails where a layer other than Metal1 to Metal5 and
+Via1 to Via4 differs, which holds every base layer, TopVia1, TopMetal1 and
+TopMetal2. The new scan links need no hold cell, since the flow's timer reads
++0.170 ns or more of shift hold at fast with 40 ps at every scan input on a
+changed net (``make metal-eco-links``).

@@ -14,6 +14,8 @@ ROOT = Path(__file__).resolve().parent.parent
 DESIGN = 'ppc_rx'
 CONFIG = f'signoff/{DESIGN}.toml'
 COLD = f'build/{DESIGN}_cold'
+BASE_11 = f'build/{DESIGN}_11'
+COLD_11 = f'build/{DESIGN}_cold_11'
 FLOW_STAGES = ['synth', 'floorplan', 'place', 'cts', 'route', 'repair', 'final']
 LAYOUT_STAGES = ['place', 'cts', 'route', 'repair', 'final']
 THREADS = 4
@@ -186,6 +188,9 @@ class Pipeline:
         self.command('make', f'BUILD={self.build}', f'CHECKS={COLD}/checks', 'equiv', f'NETLIST={COLD}/final.v',
                      f'EQUIV_THREADS={THREADS}')(log)
 
+    def in_revision(self, folder, *words):
+        return self.command('make', f'BUILD={self.build}', f'CHECKS={folder}/checks', *words)
+
     def floorplan(self, log):
         require(self.placed_def)
         self.command('python3', 'scripts/check_floorplan.py', self.placed_def)(log)
@@ -248,10 +253,30 @@ def main():
     ci.step('cold touched cells', ci.make('eco-touched'))
     ci.step('cold hold-buffer share', ci.command('python3', 'scripts/check_hold_share.py', f'{COLD}/final.def'))
     ci.step('cold equivalence', ci.cold_equiv)
+    ci.step('metal ECO', ci.make('metal-eco-gds', 'gds', f'PNR_THREADS={THREADS}'))
+    ci.step('metal ECO layers', ci.make('metal-eco-layers'))
+    ci.step('layer comparison self-test', ci.make('test-gds-xor'))
+    ci.step('metal ECO layout gate', ci.command('python3', 'scripts/layout_gate.py', '--build', BASE_11,
+                                                '--routed', 'scan_end', '--prefix', 'base11/'))
+    ci.step('metal ECO scan links', ci.make('metal-eco-links', f'PNR_THREADS={THREADS}'))
+    ci.step('metal ECO equivalence', ci.in_revision(BASE_11, 'equiv', f'NETLIST={BASE_11}/final.v',
+                                                     f'EQUIV_THREADS={THREADS}'))
+    ci.step('cold 1.1 ECO', ci.make('eco-11', f'PNR_THREADS={THREADS}'))
+    ci.step('cold 1.1 layout gate', ci.command('python3', 'scripts/layout_gate.py', '--build', COLD_11, '--routed',
+                                               'final', '--prefix', 'cold11/'))
+    ci.step('cold 1.1 touched cells', ci.make('eco-touched', f'ECO_BASE_DEF={BASE_11}/final.def',
+                                              f'ECO_DEF={COLD_11}/final.def'))
+    ci.step('cold 1.1 hold-buffer share', ci.command('python3', 'scripts/check_hold_share.py', f'{COLD_11}/final.def'))
+    ci.step('cold 1.1 equivalence', ci.in_revision(COLD_11, 'equiv', f'NETLIST={COLD_11}/final.v',
+                                                    f'EQUIV_THREADS={THREADS}'))
     ci.step('floorplan check', ci.floorplan)
     ci.step('floorplan check self-test', ci.floorplan_broken)
     ci.step('scan shift', lambda log: ci.make('scan', f'SCAN_NETLIST={ci.layout_netlist}')(log))
-    ci.step('reset X check', ci.make('xcheck', f'XCHECK_NETLIST={args.build}/synth.v'))
+    for folder in (BASE_11, COLD_11):
+        name = Path(folder).name
+        ci.step(f'scan shift {name}', ci.in_revision(folder, 'scan', f'SCAN_NETLIST={folder}/final.v'))
+        ci.step(f'reset X check {name}', ci.in_revision(folder, 'xcheck', f'XCHECK_NETLIST={folder}/final.v'))
+    ci.step('scan view self-test', ci.make('test-scan-view'))
     return ci.summary()
 
 
