@@ -13,6 +13,9 @@ set stage $::env(ECO_STAGE)
 # they are, new and resized cells are legalized with every other cell
 # locked, and only the nets that they touch are routed again.
 set block [ord::get_db_block]
+set hold_tree [expr {[info exists ::env(ECO_HOLD_TREE)] ? $::env(ECO_HOLD_TREE) : ""}]
+if {$hold_tree eq ""} { set hold_tree 0 }
+if {$hold_tree ni {0 1}} { error "ECO_HOLD_TREE is '$hold_tree', where 1 holds the tree's wires and 0 or nothing does not" }
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 read_constraints_after_tree
 read_extracted $::env(FLOW_SPEF)
@@ -117,6 +120,221 @@ dict for {name state} $before {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# HELD TREE WIRES
+# The detailed router moves tree wires to make way for the nets that it
+# routes, whatever their dont-touch or wire type. With ECO_HOLD_TREE=1 each
+# tree net is special until routing ends, with its wire's shapes as special
+# shapes, which both routers and the legalizer keep clear of. The wire itself
+# is detached meanwhile and attached again unchanged before the views are
+# written.
+# The router keeps the track beside a clock wire free, as the trunks' rule
+# asks, but gives a special net no such room, and a bare held tree drew
+# neighbours onto those tracks and far more coupling. The free stretches of
+# the tracks beside each held wire on Metal3 to Metal5 are held with it.
+set halo_layers {Metal3 Metal4 Metal5}
+
+# Marks the stretches of the tracks that a shape on a halo layer leaves too
+# little room for a halo.
+proc occupy_tracks {occupied_name layers layer x0 y0 x1 y1} {
+  upvar $occupied_name occupied
+  if {![dict exists $layers $layer]} return
+  lassign [dict get $layers $layer] horizontal pitch spacing half
+  if {$horizontal} {
+    lassign [list $x0 $x1 $y0 $y1] along0 along1 across0 across1
+  } else {
+    lassign [list $y0 $y1 $x0 $x1] along0 along1 across0 across1
+  }
+  set reach [expr {$spacing + $half}]
+  set first [expr {int(ceil(double($across0 - $reach) / $pitch))}]
+  set last [expr {int(floor(double($across1 + $reach) / $pitch))}]
+  for {set track $first} {$track <= $last} {incr track} {
+    dict lappend occupied $layer,$track [list [expr {$along0 - $spacing}] [expr {$along1 + $spacing}]]
+  }
+}
+
+# A special shape names its block via with getBlockVia, a wire's with getVia.
+proc occupy_shape {occupied_name layers shape block_via} {
+  upvar $occupied_name occupied
+  set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} { set via [$shape $block_via] }
+    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+      occupy_tracks occupied $layers [$layer getName] {*}$box
+    }
+  } else {
+    occupy_tracks occupied $layers [[$shape getTechLayer] getName] {*}$box
+  }
+}
+
+# Returns the halos as a dict from net name to a list of {layer x0 y0 x1 y1}.
+proc track_halos {block nets layer_names} {
+  set tech [[$block getDataBase] getTech]
+  set units [$block getDbUnitsPerMicron]
+  set layers {}
+  foreach name $layer_names {
+    set layer [$tech findLayer $name]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set pitch [expr {round(($horizontal ? $::track_pitch_y : $::track_pitch_x) * $units)}]
+    set width [$layer getWidth]
+    set shortest [expr {max($pitch, int(ceil(double([$layer getArea]) / $width)))}]   ;# area in database units
+    dict set layers $name [list $horizontal $pitch [$layer getSpacing] [expr {$width / 2}] $shortest]
+  }
+
+  # OCCUPIED TRACKS
+  set occupied {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $itr begin $wire
+      while {[$itr next $shape]} { occupy_shape occupied $layers $shape getVia }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] { occupy_shape occupied $layers $sbox getBlockVia }
+    }
+  }
+  # The SRAMs' obstructions cover them on Metal1 to Metal4.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach layer {Metal3 Metal4} {
+      occupy_tracks occupied $layers $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    occupy_tracks occupied $layers [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  set merged {}
+  dict for {key stretches} $occupied {
+    set list {}
+    foreach stretch [lsort -integer -index 0 $stretches] {
+      lassign $stretch low high
+      if {[llength $list] > 0 && $low <= [lindex $list end 1]} {
+        if {$high > [lindex $list end 1]} { lset list end 1 $high }
+      } else {
+        lappend list [list $low $high]
+      }
+    }
+    dict set merged $key $list
+  }
+
+  # HALOS
+  # A straight wire of four pitches or more on a track gets the free
+  # stretches of the tracks on either side that meet the layer's minimum
+  # area. A halo that one tree net takes is taken from the others.
+  set halos {}
+  set taken {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} continue
+      set name [[$shape getTechLayer] getName]
+      if {![dict exists $layers $name]} continue
+      lassign [dict get $layers $name] horizontal pitch spacing half shortest
+      if {$horizontal} {
+        lassign [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]] along0 along1 across0 across1
+      } else {
+        lassign [list [$shape yMin] [$shape yMax] [$shape xMin] [$shape xMax]] along0 along1 across0 across1
+      }
+      if {$along1 - $along0 < 4 * $pitch || ($across0 + $across1) % (2 * $pitch) != 0} continue
+      set centre [expr {($across0 + $across1) / (2 * $pitch)}]
+      foreach track [list [expr {$centre - 1}] [expr {$centre + 1}]] {
+        set key $name,$track
+        set blocked [expr {[dict exists $merged $key] ? [dict get $merged $key] : {}}]
+        if {[dict exists $taken $key]} { lappend blocked {*}[dict get $taken $key] }
+        set free [list [list $along0 $along1]]
+        foreach stretch $blocked {
+          lassign $stretch low high
+          if {$high < $along0 || $low > $along1} continue
+          set pieces {}
+          foreach piece $free {
+            lassign $piece a b
+            if {$high <= $a || $low >= $b} {
+              lappend pieces $piece
+              continue
+            }
+            if {$low > $a} { lappend pieces [list $a $low] }
+            if {$high < $b} { lappend pieces [list $high $b] }
+          }
+          set free $pieces
+        }
+        foreach piece $free {
+          lassign $piece a b
+          if {$b - $a < $shortest} continue
+          set low [expr {$track * $pitch - $half}]
+          set high [expr {$track * $pitch + $half}]
+          if {$horizontal} {
+            dict lappend halos [$net getName] [list $name $a $low $b $high]
+          } else {
+            dict lappend halos [$net getName] [list $name $low $a $high $b]
+          }
+          dict lappend taken $key [list [expr {$a - $spacing}] [expr {$b + $spacing}]]
+        }
+      }
+    }
+  }
+  return $halos
+}
+
+set held {}
+set held_wires {}
+if {$hold_tree} {
+  set halos [track_halos $block [dict values $tree_nets] $halo_layers]
+  set tech [[ord::get_db] getTech]
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set held_shapes 0
+  set halo_count 0
+  dict for {name net} $tree_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "tree net $name has no wire" }
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr held_shapes
+    }
+    if {[dict exists $halos $name]} {
+      foreach halo [dict get $halos $name] {
+        lassign $halo layer x0 y0 x1 y1
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+        incr halo_count
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net
+    dict set held_wires $name $wire
+  }
+  puts [format "eco: %d tree nets held as special wiring, %d shapes and %d track halos" \
+    [llength $held] $held_shapes $halo_count]
+}
+
+# Held nets are plain nets to the cell record below and to the placement
+# check, which counts a special shape on Metal2 over a cell as a blocked layer.
+proc unheld {script} {
+  foreach net $::held { $net clearSpecial }
+  set result [uplevel 1 $script]
+  foreach net $::held { $net setSpecial }
+  return $result
+}
+
 detailed_placement
 dict for {name state} $before {
   set inst [$block findInst $name]
@@ -127,7 +345,7 @@ dict for {name net} $tree_nets { $net setDoNotTouch 0 }
 
 # Every net of a new, resized or moved cell, and every net that a removed
 # cell left, is routed again.
-set after [cell_state $block]
+set after [unheld {cell_state $block}]
 set reroute {}
 set removed 0
 set moved 0
@@ -152,6 +370,24 @@ dict for {name state} $after {
     foreach net_name [lindex $state 4] { dict set reroute $net_name 1 }
   }
 }
+# A held tree net is listed only because a cell on it changed another of
+# its nets (a buffer on a gate's enable or a register's data pin). It stays
+# off the list where every cell on it kept its master and place.
+if {$hold_tree} {
+  set kept 0
+  dict for {name net} $tree_nets {
+    if {![dict exists $reroute $name]} continue
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getName]
+      if {![dict exists $before $cell] || [lrange [dict get $before $cell] 0 2] ne [lrange [dict get $after $cell] 0 2]} {
+        error "tree net $name has a new, resized or moved cell, $cell, so its wires can't be held"
+      }
+    }
+    dict unset reroute $name
+    incr kept
+  }
+  puts "eco: $kept tree nets taken off the nets to route again"
+}
 dict for {name flag} $reroute {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -164,10 +400,10 @@ global_route -end_incremental
 # Rerouted long nets can break the antenna rules again, so repair and
 # routing repeat until the check is clean.
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
-check_placement
+unheld check_placement
 filler_placement $fill_cells
 global_connect
-check_placement
+unheld check_placement
 detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 # An empty report is a clean check; each violating net starts a line with "Net".
 proc antenna_violations {report} {
@@ -188,6 +424,15 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
   detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/${stage}_antennas.rpt
+
+# The held nets take back their own wires, which special wiring can't carry
+# into a DEF where a shape has an odd width.
+foreach net $held {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} { error "held tree net [$net getName] was given a wire" }
+  [dict get $held_wires [$net getName]] attach $net
+}
 
 # FINAL VIEWS
 # The database and DEF are written before extraction, which drops the
