@@ -145,6 +145,24 @@ $(PATH_GROUPS): path-groups-%: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUI
 	  || { tail -20 $(BUILD)/path_groups_$*.log; exit 1; }
 	@grep -h '^group' $(BUILD)/reports/path_groups_$*.rpt
 
+# FLOW AGAINST SIGN-OFF
+# The flow's worst setup and hold of each mode and corner on one revision's
+# final layout (TIMER_REV, a folder under build), beside those of that
+# revision's last sign-off run.
+TIMER_REV ?= $(DESIGN)
+timer_sdc = $(if $(findstring _cold,$(1)),$(DESIGN)_cold,$(DESIGN))
+.PHONY: timer-compare
+timer-compare: PNR_THREADS = 4
+timer-compare:
+	for mode in $(MODES); do \
+	  FLOW_BUILD=build/$(TIMER_REV) FLOW_SDC=constraints/$(call timer_sdc,$(TIMER_REV)).$$mode.sdc FLOW_HOOKS=$(PNR_HOOKS) \
+	    FLOW_INPUT=build/$(TIMER_REV)/final.odb FLOW_SPEF=build/$(TIMER_REV)/final $(PNR_RUN) flow/timer_modes.tcl \
+	    > build/$(TIMER_REV)/timer_modes_$$mode.log 2>&1 || { tail -5 build/$(TIMER_REV)/timer_modes_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/timer_compare.py build/$(TIMER_REV)/reports build/signoff/$(TIMER_REV)/report.json \
+	  > build/$(TIMER_REV)/reports/timer_compare.rpt || { cat build/$(TIMER_REV)/reports/timer_compare.rpt; exit 1; }
+	@cat build/$(TIMER_REV)/reports/timer_compare.rpt
+
 # GDS
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	klayout -zz -r flow/merge_gds.py -rd design_def=$(BUILD)/final.def -rd gds=$@ -rd top=$(DESIGN) \

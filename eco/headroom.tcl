@@ -5,6 +5,7 @@ set mode $::env(ECO_MODE)
 
 read_constraints_after_tree
 read_extracted $::env(FLOW_SPEF)
+read_constraints_after_tree
 
 # ENDPOINT SLACKS
 # One line per endpoint from the end-format report: endpoint and slack.

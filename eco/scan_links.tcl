@@ -6,6 +6,7 @@ if {![regexp {\.(\w+)\.sdc$} $::env(FLOW_SDC) -> mode]} {
 }
 read_constraints_after_tree
 read_extracted $::env(FLOW_SPEF)
+read_constraints_after_tree
 
 # ENDPOINTS OF THE CHANGED NETS
 # The scan inputs on the nets that the metal-only ECO routed again, and the

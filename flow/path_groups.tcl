@@ -7,6 +7,7 @@ if {![regexp {\.(\w+)\.sdc$} $::env(FLOW_SDC) -> mode]} {
 
 read_constraints_after_tree
 read_extracted $::env(FLOW_SPEF)
+read_constraints_after_tree
 
 # Every object list must match something, since an empty -from, -through or
 # -to list is no restriction at all and would select the whole design.

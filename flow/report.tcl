@@ -8,6 +8,9 @@ set stage $::env(FLOW_STAGE)
 # the views that flow/extract.tcl wrote (FLOW_SPEF).
 read_constraints_after_tree
 read_extracted $::env(FLOW_SPEF)
+# Read again on the extracted clock arrivals, so that each port budget's
+# reference pin is the one that sign-off picks.
+read_constraints_after_tree
 report_slacks $stage
 # Limits are read with the scan and test enables free, since the timer reads
 # no slew on a net under case analysis.

@@ -7,6 +7,7 @@ if {![regexp {\.(\w+)\.sdc$} $::env(FLOW_SDC) -> mode]} {
 
 read_constraints_after_tree
 read_extracted $::env(FLOW_SPEF)
+read_constraints_after_tree
 
 # WORST SLACK OF A CHECK
 # Setup takes every late check (setup, recovery, output setup, clock gating),

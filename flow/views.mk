@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # Each revision's views are written from build/REVISION into
 # build/views/REVISION, then read back by scripts/check_views.py.
-REVISION ?= $(DESIGN) $(DESIGN)_cold
+# Release 1.1's revisions by default; release 1.0's are $(DESIGN) and $(DESIGN)_cold.
+REVISION ?= $(DESIGN)_11 $(DESIGN)_cold_11
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
@@ -53,13 +54,16 @@ $(VIEWS)/$(1)/$(1)_%.lib: $(call layout_file,$(1),final.odb) $(VIEWS)/$(1)/$(1)_
 $(VIEWS)/$(1)/$(1).%.sdc: $(call layout_file,$(1),final.odb) $(call layout_file,$(1),final_slow.spef) $(call layout_file,$(1),final_fast.spef) \
   $(wildcard constraints/$(DESIGN)*.sdc) $(VIEW_SCRIPTS)
 	@mkdir -p $$(@D)/work
-	FLOW_VIEW=sdc FLOW_MODE=$$* FLOW_SDC=constraints/$(1).$$*.sdc $(call view_env,$(1)) $$(VIEW_TIME) $$(PNR_RUN) flow/views.tcl \
+	FLOW_VIEW=sdc FLOW_MODE=$$* FLOW_SDC=constraints/$(call revision_sdc,$(1)).$$*.sdc $(call view_env,$(1)) $$(VIEW_TIME) $$(PNR_RUN) flow/views.tcl \
 	  > $$(@D)/work/sdc_$$*.log 2>&1 || { tail -20 $$(@D)/work/sdc_$$*.log; exit 1; }
 
 $(VIEWS)/$(1)/$(1)_scan_chains.txt: $(call layout_file,$(1),final.v) scripts/scan_view.py scripts/netlist.py
 	@mkdir -p $$(@D)
 	$$(VIEW_TIME) python3 scripts/scan_view.py $$< $$@ --models $$(CELL_MODELS)
 endef
+
+# A revision takes the constraints of its grade.
+revision_sdc = $(if $(findstring _cold,$(1)),$(DESIGN)_cold,$(DESIGN))
 
 view_env = FLOW_VIEWS=$(VIEWS)/$(1) FLOW_REVISION=$(1) FLOW_BUILD=build/$(1) FLOW_INPUT=$(call layout_file,$(1),final.odb) \
   FLOW_SPEF=build/$(1)/final
