@@ -3,7 +3,9 @@
 # Cold-grade ECO). It writes the cold revision with the same stage names, so
 # that the reports and checks read it as they read the base. Release 1.0's
 # cold revision is built on base 1.0 (build/ppc_rx), and release 1.1's on
-# base 1.1, the metal-only ECO below.
+# base 1.1, the metal-only ECO below. Release 1.1's holds the clock tree's
+# wires through the reroute as well, since release 1.0's moved them and its
+# gate-group skew rose by 7 ps (doc/plan.rst, Cold-grade ECO).
 COLD := build/$(DESIGN)_cold
 BASE_11 := build/$(DESIGN)_11
 COLD_11 := build/$(DESIGN)_cold_11
@@ -56,7 +58,7 @@ endef
 cold_env = FLOW_BUILD=$(1) FLOW_SDC=constraints/$(DESIGN)_cold.func.sdc FLOW_HOOKS=$(PNR_HOOKS)
 
 $(eval $(call cold_eco,$(BUILD),$(COLD),))
-$(eval $(call cold_eco,$(BASE_11),$(COLD_11),))
+$(eval $(call cold_eco,$(BASE_11),$(COLD_11),ECO_HOLD_TREE=1))
 
 .PHONY: eco eco-gds eco-11 eco-11-gds
 eco: $(COLD)/final.def
