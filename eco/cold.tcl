@@ -128,10 +128,10 @@ dict for {name state} $before {
 # shapes, which both routers and the legalizer keep clear of. The wire itself
 # is detached meanwhile and attached again unchanged before the views are
 # written.
-# The router keeps the track beside a clock wire free, as the trunks' rule
-# asks, but gives a special net no such room, and a bare held tree drew
-# neighbours onto those tracks and far more coupling. The free stretches of
-# the tracks beside each held wire on Metal3 to Metal5 are held with it.
+# The routed tree has the track beside it mostly free, as the trunks' rule
+# asks, but the router gives a special net no such room, and a bare held tree
+# drew neighbours onto those tracks and far more coupling. The free stretches
+# of the tracks beside each held wire on Metal3 to Metal5 are held with it.
 set halo_layers {Metal3 Metal4 Metal5}
 
 # Marks the stretches of the tracks that a shape on a halo layer leaves too
