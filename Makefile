@@ -244,6 +244,11 @@ eco-touched:
 	  --report $(dir $(ECO_DEF))reports/eco_touched.rpt
 
 # Faults made from the base DEF at run time, since it is too large to keep.
+.PHONY: test-clock-wires
+test-clock-wires:
+	python3 tests/clock_wires_faults.py $(ECO_BASE_DEF) --work build/clock_wires_faults
+
+# Faults made from the base DEF at run time, since it is too large to keep.
 test-eco-touched:
 	python3 tests/eco_touched_faults.py $(ECO_BASE_DEF) --work build/eco_touched_faults
 

@@ -5,7 +5,10 @@
 # cold revision is built on base 1.0 (build/ppc_rx), and release 1.1's on
 # base 1.1, the metal-only ECO below. Release 1.1's holds the clock tree's
 # wires through the reroute as well, since release 1.0's moved them and its
-# gate-group skew rose by 7 ps (doc/plan.rst, Cold-grade ECO).
+# gate-group skew rose by 7 ps (doc/plan.rst, Cold-grade ECO). With the
+# tree's tracks held, a buffer at the mouth of the channel between pair 5
+# and the notch came out at 0.89 ns after two rounds, so release 1.1's takes
+# a third round on the second's routed wires.
 COLD := build/$(DESIGN)_cold
 BASE_11 := build/$(DESIGN)_11
 COLD_11 := build/$(DESIGN)_cold_11
@@ -37,19 +40,34 @@ $(1)/final.gds: $(1)/gds.stamp
 	@tail -1 $(1)/gds.log
 endef
 
-# Arguments: base folder, cold folder, settings for the ECO script.
+# Where the tree is held, each round's DEF must carry every tree net's entry
+# as the base has it.
+define tree_same
+$(if $(findstring ECO_HOLD_TREE=1,$(4)),python3 scripts/clock_wires.py $(1)/final.def $(2)/$(3).def --same \
+	  > $(2)/reports/$(3)_tree_wires.rpt || { tail -1 $(2)/reports/$(3)_tree_wires.rpt; exit 1; })
+endef
+
+# Arguments: base folder, cold folder, settings for the ECO script, and an
+# extra round between the first and the last where one is needed.
 define cold_eco
 $(2)/eco.stamp: $(1)/final.def FORCE
-	$$(call stamp,$(1)/final.def $$(ECO_SCRIPTS) $$(HOOKS) $$(SDC_ALL) $$(SDC_COLD),$$(PNR_RUN) $$(call cold_env,$(2)) $(3))
+	$$(call stamp,$(1)/final.def $$(ECO_SCRIPTS) $$(HOOKS) $$(SDC_ALL) $$(SDC_COLD),$$(PNR_RUN) $$(call cold_env,$(2)) $(3) $(4))
 
 $(2)/final.def: $(2)/eco.stamp
 	$$(call cold_env,$(2)) $(3) FLOW_INPUT=$(1)/final.odb FLOW_SPEF=$(1)/final ECO_STAGE=eco1 $$(PNR_RUN) eco/cold.tcl \
 	  > $(2)/eco1.log 2>&1 || { tail -20 $(2)/eco1.log; exit 1; }
 	@grep -h '^eco:' $(2)/eco1.log
+	$$(call tree_same,$(1),$(2),eco1,$(3))
 	$$(call extract_in,$(2),eco1)
-	$$(call cold_env,$(2)) $(3) FLOW_INPUT=$(2)/eco1.odb FLOW_SPEF=$(2)/eco1 ECO_STAGE=final $$(PNR_RUN) eco/cold.tcl \
-	  > $(2)/eco2.log 2>&1 || { tail -20 $(2)/eco2.log; exit 1; }
-	@grep -h '^eco:' $(2)/eco2.log
+	$(if $(4),$$(call cold_env,$(2)) $(3) FLOW_INPUT=$(2)/eco1.odb FLOW_SPEF=$(2)/eco1 ECO_STAGE=$(4) $$(PNR_RUN) eco/cold.tcl \
+	  > $(2)/$(4).log 2>&1 || { tail -20 $(2)/$(4).log; exit 1; })
+	$(if $(4),@grep -h '^eco:' $(2)/$(4).log)
+	$(if $(4),$$(call tree_same,$(1),$(2),$(4),$(3)))
+	$(if $(4),$$(call extract_in,$(2),$(4)))
+	$$(call cold_env,$(2)) $(3) FLOW_INPUT=$(2)/$(or $(4),eco1).odb FLOW_SPEF=$(2)/$(or $(4),eco1) ECO_STAGE=final $$(PNR_RUN) eco/cold.tcl \
+	  > $(2)/final_eco.log 2>&1 || { tail -20 $(2)/final_eco.log; exit 1; }
+	@grep -h '^eco:' $(2)/final_eco.log
+	$$(call tree_same,$(1),$(2),final,$(3))
 	$$(call extract_in,$(2),final)
 	$$(call report_in,$(2),,$$(call cold_env,$(2)))
 
@@ -58,7 +76,7 @@ endef
 cold_env = FLOW_BUILD=$(1) FLOW_SDC=constraints/$(DESIGN)_cold.func.sdc FLOW_HOOKS=$(PNR_HOOKS)
 
 $(eval $(call cold_eco,$(BUILD),$(COLD),))
-$(eval $(call cold_eco,$(BASE_11),$(COLD_11),ECO_HOLD_TREE=1))
+$(eval $(call cold_eco,$(BASE_11),$(COLD_11),ECO_HOLD_TREE=1,eco2))
 
 .PHONY: eco eco-gds eco-11 eco-11-gds
 eco: $(COLD)/final.def

@@ -277,6 +277,7 @@ def main():
         ci.step(f'scan shift {name}', ci.in_revision(folder, 'scan', f'SCAN_NETLIST={folder}/final.v'))
         ci.step(f'reset X check {name}', ci.in_revision(folder, 'xcheck', f'XCHECK_NETLIST={folder}/final.v'))
     ci.step('scan view self-test', ci.make('test-scan-view'))
+    ci.step('clock wire comparison self-test', ci.make('test-clock-wires'))
     return ci.summary()
 
 
