@@ -687,6 +687,26 @@ priced, so a second round runs on the first round's routed and extracted
 wires. The cold revision adds 294 buffers and resizes 416 cells
 (runs/r09_cold_eco.rst).
 
+Release 1.0's cold revision read 144.3 ps of gate-group skew at slow against
+137.4 ps on the base, with every tree cell held. The tree kept its cells but
+not its wires: 63 tree nets were routed again, 40 of them because the ECO's
+reroute list took every net of a cell whose nets changed, and data nets
+rerouted beside the tree added 477 fF of coupling to it (runs/r14_cold_skew.rst).
+Release 1.1's cold revision therefore runs the same script with
+``ECO_HOLD_TREE=1``, which keeps tree nets off the reroute list, holds their
+wires as special wiring together with the free tracks beside them on Metal3
+to Metal5, and gives each tree net back its own wires before the views are
+written. ``scripts/clock_wires.py --same`` checks after every round that each
+tree net's DEF entry is the base's. With the tree's tracks held, two rounds
+left one buffer at the mouth of the channel between pair 5 and the notch at
+0.89 ns, so release 1.1 runs a third round on the second round's routed
+wires. Cold 1.1 adds 295 buffers and resizes 431 cells, 16 more than cold 1.0.
+Three of the new buffers sit on long scan links of the metal-only ECO
+(``delta_valid``, ``sum_valid`` and ``line_data_q[60]``), and the third round
+adds one buffer and resizes seven cells. The rest comes from routes that
+differ in detail once the tree's tracks are held; on base 1.0 the held ECO
+touched 710 cells as well (297 added, 413 resized).
+
 Metal-only ECO
 --------------
 

@@ -238,3 +238,17 @@ Not covered
   ``scan_out[1]``. The derate side was not checked port by port for setup.
 - The fix was not run through flow/repair.tcl or eco/cold.tcl, which read the
   constraints again already and would read them once more with it.
+
+Applied
+-------
+
+The read was put after ``read_extracted`` in flow/report.tcl,
+flow/path_groups.tcl, flow/timer_modes.tcl, eco/headroom.tcl and
+eco/scan_links.tcl rather than in flow/setup.tcl, so that no stage before
+the repair had a new input (commit 304e2d2). The repair and
+final stages ran again on the new flow/report.tcl and wrote a DEF
+byte-identical to R10's (sha256 f1015a7b). ``make timer-compare
+TIMER_REV=ppc_rx_11`` on base 1.1 against its first whole sign-off run
+(R15) then read every worst figure within 2 ps of sign-off, and the test
+modes' output hold at fast 104 ps under it (-0.006 against +0.098 ns),
+which is the derate side that stands.
