@@ -115,4 +115,10 @@ hold +0.098 ns, worst transition 1.073 ns (``rebuffer29684/A``), IR drop
 pin order, outline, clock tree, TopVia1 and TopMetal1, with cells added,
 removed, resized and moved all 0 and nets_rerouted 19.
 
+The flow's clock report reads base 1.1's core_clk skew at 138.3 ps at slow,
+0.9 ps over base 1.0. ``scripts/clock_wires.py`` finds every tree net's
+wiring unchanged and the tree's load 8 fF lower (coupling -17.3 fF, ground
++9.4 fF): where the old links' wires left and the new ones came, tree nets
+next to them took other neighbours.
+
 Not run here: the kit's extra DRC rules and density, as for release 1.0.
