@@ -51,7 +51,7 @@ endef
 # extra round between the first and the last where one is needed.
 define cold_eco
 $(2)/eco.stamp: $(1)/final.def FORCE
-	$$(call stamp,$(1)/final.def $$(ECO_SCRIPTS) $$(HOOKS) $$(SDC_ALL) $$(SDC_COLD),$$(PNR_RUN) $$(call cold_env,$(2)) $(3) $(4))
+	$$(call stamp,$(1)/final.def $(1)/final.odb $$(ECO_SCRIPTS) $$(HOOKS) $$(SDC_ALL) $$(SDC_COLD),$$(PNR_RUN) $$(call cold_env,$(2)) $(3) $(4))
 
 $(2)/final.def: $(2)/eco.stamp
 	$$(call cold_env,$(2)) $(3) FLOW_INPUT=$(1)/final.odb FLOW_SPEF=$(1)/final ECO_STAGE=eco1 $$(PNR_RUN) eco/cold.tcl \

@@ -14,6 +14,21 @@ ppc_rx,setup_slack_ns,0.579478
 ppc_rx,synth_cells,98798
 ppc_rx,timed_endpoints,111359
 ppc_rx,wire_length_um,6.92414e+06
+ppc_rx_11,bench_block_cycles,49530
+ppc_rx_11,bench_tready_low_cycles,34129
+ppc_rx_11,cell_area_um2,2.00452e+06
+ppc_rx_11,core_area_um2,6.57587e+06
+ppc_rx_11,die_area_um2,6.61979e+06
+ppc_rx_11,excepted_endpoints,14672
+ppc_rx_11,exceptions,13
+ppc_rx_11,hold_slack_ns,0.076411
+ppc_rx_11,max_delays_ns,47.843
+ppc_rx_11,period_ns,7.843
+ppc_rx_11,power_mw,151.889
+ppc_rx_11,setup_slack_ns,0.578704
+ppc_rx_11,synth_cells,98798
+ppc_rx_11,timed_endpoints,111359
+ppc_rx_11,wire_length_um,6.9271e+06
 ppc_rx_cold,bench_block_cycles,49530
 ppc_rx_cold,bench_tready_low_cycles,34129
 ppc_rx_cold,cell_area_um2,2.00824e+06
@@ -30,3 +45,19 @@ ppc_rx_cold,setup_slack_ns,0.356658
 ppc_rx_cold,synth_cells,98798
 ppc_rx_cold,timed_endpoints,111359
 ppc_rx_cold,wire_length_um,6.91942e+06
+ppc_rx_cold_11,bench_block_cycles,49530
+ppc_rx_cold_11,bench_tready_low_cycles,34129
+ppc_rx_cold_11,cell_area_um2,2.00825e+06
+ppc_rx_cold_11,core_area_um2,6.57587e+06
+ppc_rx_cold_11,die_area_um2,6.61979e+06
+ppc_rx_cold_11,eco_cells,726
+ppc_rx_cold_11,excepted_endpoints,14672
+ppc_rx_cold_11,exceptions,13
+ppc_rx_cold_11,hold_slack_ns,0.056412
+ppc_rx_cold_11,max_delays_ns,47.843
+ppc_rx_cold_11,period_ns,7.843
+ppc_rx_cold_11,power_mw,151.873
+ppc_rx_cold_11,setup_slack_ns,0.34701
+ppc_rx_cold_11,synth_cells,98798
+ppc_rx_cold_11,timed_endpoints,111359
+ppc_rx_cold_11,wire_length_um,6.91558e+06
