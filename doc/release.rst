@@ -1,3 +1,141 @@
+Release 1.1
+===========
+
+Release 1.1 of ``ppc_rx`` mends the one miss of release 1.0. Release 1.0's
+layout netlists read ``scan_out`` unknown after reset in the four-state
+check, because six of the eight scan chains ended on data registers whose
+reset is tied off, and the chip simulates that netlist with its own reset and
+X checks. Release 1.0 is treated as taped out, so the base is mended by a
+metal-only ECO on its routed database, and the cold-grade revision of the
+next stepping is built again on top of it. The RTL is release 1.0's, frozen
+at commit 54e4a40, and release 1.0 stays buildable with its own
+configurations and targets (``make signoff-base``, ``make signoff-cold``).
+Built from commit eae9e0e, release 1.0's base and cold DEFs are
+byte-identical to those that release 1.0 signed off (sha256 f1015a7b and
+5674a7b4; R18 and the CI run of that commit).
+
+The release is commit RELEASE_COMMIT. Both revisions were built from a clean
+checkout of commit eae9e0e by ``make signoff SIGNOFF_FLAGS=--release``, whose
+two whole sign-off runs applied the release bars and ended ``SIGNOFF PASS``
+(runs R18). From eae9e0e to the release, no file that a flow stage, an ECO
+or a sign-off configuration reads was changed; the commits in between add
+documents and run records.
+
+What changed
+------------
+
+- ``ppc_rx_11``, the base. One register with an asynchronous reset in each
+  of chains 0, 1 and 3 to 6 is moved to the end of its chain by rewiring
+  three pins (doc/plan.rst, Metal-only ECO). No cell was added, removed,
+  resized or moved, fill stayed, and 19 nets were routed again with every
+  other wire held. The changed layers are Metal1 to Metal5 and Via1 to Via4.
+  Every base layer, TopVia1 and TopMetal1 are identical to release 1.0's, as
+  ``make metal-eco-layers`` and sign-off's frozen check read.
+- ``ppc_rx_cold_11``, the cold-grade revision. The cold-grade ECO runs on
+  base 1.1 with the clock tree's wires held, since release 1.0's reroute
+  moved 63 tree nets and added coupling to the tree (runs R14), and with a
+  third round on the second round's wires (runs R16).
+- The four-state check runs on each revision's layout netlist in
+  ``make signoff`` and passes on both. signoff/pending is empty.
+- ``make views`` writes each revision's scan chain view, and the scan shift
+  simulation takes its chain order from it (doc/integration.rst, Scan
+  chains).
+- The flow's reports read the constraints again after the extracted wires,
+  so that the flow's timer picks sign-off's reference pins (runs R13).
+
+Figures
+-------
+
+Sign-off figures of the clean-checkout runs (runs R18), with release 1.0's
+beside them (runs R10 and R11). Skew is the flow's clock report of each
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit (base / cold)
+     - base 1.0
+     - base 1.1
+     - cold 1.0
+     - cold 1.1
+   * - func setup, slow
+     - no negative slack
+     - +0.579 ns
+     - +0.579 ns
+     - +0.357 ns
+     - +0.347 ns
+   * - func hold, fast
+     - 40 / 60 ps uncertainty
+     - +0.076 ns
+     - +0.076 ns
+     - +0.056 ns
+     - +0.056 ns
+   * - shift and capture hold, fast (register, output)
+     - 40 / 60 ps
+     - +0.100, +0.098 ns
+     - +0.100, +0.098 ns
+     - +0.082, +0.076 ns
+     - +0.088, +0.078 ns
+   * - shift hold at the rewired scan inputs, fast (flow's timer)
+     - 40 ps
+     - 
+     - +0.170 ns
+     - 
+     - 
+   * - worst core-net transition
+     - 1.2 / 0.8 ns
+     - 1.073 ns
+     - 1.073 ns
+     - 0.752 ns
+     - 0.688 ns
+   * - core_clk skew, slow (margin to 150 ps)
+     - 150 ps
+     - 137.4 ps (12.6)
+     - 138.3 ps (11.7)
+     - 144.3 ps (5.7)
+     - 125.4 ps (24.6)
+   * - static IR drop, VDD and VSS
+     - 2% per rail
+     - 0.042%, 0.041%
+     - 0.042%, 0.041%
+     - 0.042%, 0.041%
+     - 0.042%, 0.041%
+   * - cells added and resized by the ECO
+     - 0 / 3,000
+     - 
+     - 0 (19 nets routed again)
+     - 294 added, 416 resized
+     - 295 added, 431 resized
+   * - four-state check on the layout netlist
+     - no unknown control output
+     - fails (``scan_out``)
+     - passes
+     - fails (``scan_out``)
+     - passes
+   * - DRC (main deck), LVS, router, antennas
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+   * - die bounding box, block period
+     - 6,650,000 um2; 52,000 cycles
+     - 6,619,788 um2; 49,530
+     - the same
+     - the same
+     - the same
+
+What was not run
+----------------
+
+- The kit's extra DRC rules and the density check, as for release 1.0.
+- The inside of the SRAMs, glitch power, crosstalk, timing at the chip and
+  ATPG, as for release 1.0. The scan shift is simulated through all eight
+  chains of both layout netlists in their new order; capture is not.
+- Timing models for the shift and capture modes; the Liberty views cover the
+  functional mode.
+
 Release 1.0
 ===========
 

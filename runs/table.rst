@@ -89,3 +89,57 @@ fast corner. The record of each run is in the file named in the first column.
      - as r09 E2 (same layout)
      - 0 (router), 0 (KLayout deck)
      - 2.01; 710 cells added or resized
+   * - r13_timer_correlation
+     - ea78922, 304e2d2
+     - flow's timer against sign-off on the base
+     - +0.580 flow, +0.579 sign-off (func)
+     - 0
+     - -0.006 flow, +0.098 sign-off (test modes, output)
+     - 
+     - 
+     - 
+   * - r14_cold_skew
+     - 481f33c
+     - cold ECO with the tree's wires held, on base 1.0
+     - +0.365 (flow, func)
+     - 0
+     - +0.055 at 60 ps (flow)
+     - 
+     - 0 (router); core_clk skew 133.0 ps
+     - 710 cells added or resized
+   * - r15_metal_eco (M2)
+     - 39427ab
+     - metal-only ECO, whole sign-off (all but record passed)
+     - +0.579 (sign-off, func)
+     - 0
+     - +0.076 (sign-off, func); +0.170 shift at the rewired scan inputs (flow)
+     - 19 nets routed again
+     - 0 (router), 0 (KLayout deck)
+     - 2.00; 0 cells changed
+   * - r16_cold_11_eco (C2)
+     - f44b971
+     - cold ECO on base 1.1, three rounds, frozen/slack/electrical sign-off
+     - +0.347 (sign-off, func)
+     - 0
+     - +0.056 at 60 ps (sign-off, func)
+     - 
+     - 0 (router); core_clk skew 125.4 ps
+     - 2.01; 726 cells added or resized
+   * - r17_clean_signoff_11
+     - f44b971
+     - both 1.1 revisions from a clean checkout, whole sign-off (base PASS, cold FAIL on grid)
+     - +0.579 / +0.347 (sign-off, func)
+     - 0
+     - +0.076 / +0.056 (sign-off, func)
+     - as r15 and r16 (same layouts)
+     - 0 (router), 0 (KLayout deck)
+     - 
+   * - r18_release_11
+     - eae9e0e
+     - both 1.1 revisions from a clean checkout, whole sign-off under the release bars (PASS)
+     - +0.579 / +0.347 (sign-off, func)
+     - 0
+     - +0.076 / +0.056 (sign-off, func)
+     - as r15 and r16 (same layouts)
+     - 0 (router), 0 (KLayout deck)
+     - 2.00 / 2.01; 0 / 726 cells changed
