@@ -14,7 +14,7 @@ Built from commit eae9e0e, release 1.0's base and cold DEFs are
 byte-identical to those that release 1.0 signed off (sha256 f1015a7b and
 5674a7b4; R18 and the CI run of that commit).
 
-The release is commit RELEASE_COMMIT. Both revisions were built from a clean
+The release is commit 77fe916. Both revisions were built from a clean
 checkout of commit eae9e0e by ``make signoff SIGNOFF_FLAGS=--release``, whose
 two whole sign-off runs applied the release bars and ended ``SIGNOFF PASS``
 (runs R18). From eae9e0e to the release, no file that a flow stage, an ECO
