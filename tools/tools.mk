@@ -7,6 +7,7 @@ PNR ?= laypnr
 PNR_THREADS ?= 8
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
 PNR_HOOKS := tools/hooks
+PNR_HOLD_HOOK := tools/hooks_hold.tcl
 
 # SIMULATION AND EQUIVALENCE
 SIM ?= poppy
