@@ -66,8 +66,6 @@ $(BUILD)/final.stamp: $(BUILD)/repair.def FORCE
 $(BUILD)/gds.stamp: $(BUILD)/final.def FORCE
 	$(call stamp,$(BUILD)/final.def flow/merge_gds.py,)
 
-$(BUILD)/picture.stamp: $(BUILD)/final.def FORCE
-	$(call stamp,$(BUILD)/final.def flow/picture.tcl,)
 
 # EXTRACTION
 # OpenROAD extracts a stage's routed DEF with the kit's rules into
@@ -169,21 +167,41 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	  > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@tail -1 $(BUILD)/gds.log
 
-# PICTURE
-doc/layout.png: $(BUILD)/picture.stamp
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 include tools/equiv.mk tools/verify.mk
 include eco/eco.mk
 
 # SIGN-OFF
-# Release 1.1: base 1.1, the metal-only ECO on base 1.0, and cold 1.1, the
-# cold-grade ECO on base 1.1, each from its stages to GDS, the whole sign-off
-# run, then the project's own checks of what the command does not measure.
-# The four-state check runs on each layout netlist.
-.PHONY: signoff signoff-base signoff-cold signoff-base-11 signoff-cold-11
-signoff: signoff-base-11 signoff-cold-11
+# Release 1.2: base 1.2, laid out again with spare cells, shared tie cells
+# and chains that end on control registers, and cold 1.2, the cold-grade
+# ECO on base 1.2, each to GDS, the whole sign-off run, then the project's
+# own checks of what the command does not measure. Base 1.0's final DEF is
+# built too, since base 1.2's frozen check starts from it.
+.PHONY: signoff signoff-base-12 signoff-cold-12 signoff-base-11 signoff-cold-11 signoff-base signoff-cold
+signoff: signoff-base-12
+	$(MAKE) signoff-cold-12
 
+signoff-base-12: gds-12 picture $(BUILD)/final.def
+	signoff run signoff/$(DESIGN)_12.toml -j 10 $(SIGNOFF_FLAGS)
+	python3 scripts/layout_gate.py --build $(BASE_12) --modes shift,capture --prefix base12/
+	python3 scripts/check_hold_share.py $(BASE_12)/final.def
+	python3 scripts/check_floorplan.py $(BASE_12)/final.def --stepping 1.2 --spef $(BASE_12)/final_slow.spef
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(BASE_12)/final.gds
+	$(MAKE) equiv NETLIST=$(BASE_12)/final.v CHECKS=$(BASE_12)/checks
+	$(MAKE) scan SCAN_NETLIST=$(BASE_12)/final.v CHECKS=$(BASE_12)/checks
+	$(MAKE) xcheck XCHECK_NETLIST=$(BASE_12)/final.v CHECKS=$(BASE_12)/checks
+
+signoff-cold-12: eco-12-gds eco-12-modes
+	signoff run signoff/$(DESIGN)_cold_12.toml -j 10 $(SIGNOFF_FLAGS)
+	python3 scripts/layout_gate.py --build $(COLD_12) --routed final --modes shift,capture --prefix cold12/
+	$(MAKE) eco-touched ECO_BASE_DEF=$(BASE_12)/final.def ECO_DEF=$(COLD_12)/final.def
+	python3 scripts/check_hold_share.py $(COLD_12)/final.def
+	python3 scripts/check_floorplan.py $(COLD_12)/final.def --stepping 1.2 --spef $(COLD_12)/final_slow.spef
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(COLD_12)/final.gds
+	$(MAKE) equiv NETLIST=$(COLD_12)/final.v CHECKS=$(COLD_12)/checks
+	$(MAKE) scan SCAN_NETLIST=$(COLD_12)/final.v CHECKS=$(COLD_12)/checks
+	$(MAKE) xcheck XCHECK_NETLIST=$(COLD_12)/final.v CHECKS=$(COLD_12)/checks
+
+# Release 1.1, kept buildable.
 signoff-base-11: metal-eco-gds gds
 	signoff run signoff/$(DESIGN)_11.toml -j 10 $(SIGNOFF_FLAGS)
 	$(MAKE) metal-eco-layers metal-eco-links
@@ -206,11 +224,18 @@ signoff-cold-11: eco-11-gds
 	$(MAKE) scan SCAN_NETLIST=$(COLD_11)/final.v CHECKS=$(COLD_11)/checks
 	$(MAKE) xcheck XCHECK_NETLIST=$(COLD_11)/final.v CHECKS=$(COLD_11)/checks
 
+# EARLIER RELEASES
+# Releases 1.0 and 1.1 rebuilt from this checkout: their four final DEFs
+# must equal the released ones byte for byte.
+.PHONY: releases
+releases: $(BUILD)/final.def $(COLD)/final.def $(BASE_11)/final.def $(COLD_11)/final.def
+	sha256sum -c signoff/released_defs.sha256
+
 # Release 1.0, kept buildable. Its layout netlists read scan_out unknown
 # after reset in the four-state check, the miss that release 1.1 mends
 # (doc/release.rst), so a failure there is printed and does not stop these
 # targets.
-signoff-base: gds picture
+signoff-base: gds
 	signoff run signoff/$(DESIGN).toml -j 10 $(SIGNOFF_FLAGS)
 	python3 scripts/layout_gate.py --build $(BUILD)
 	python3 scripts/check_hold_share.py $(BUILD)/final.def
@@ -252,4 +277,11 @@ test-clock-wires:
 test-eco-touched:
 	python3 tests/eco_touched_faults.py $(ECO_BASE_DEF) --work build/eco_touched_faults
 
+# Spare and tie faults made from base 1.2's DEF at run time.
+FLOORPLAN_DEF ?= build/$(DESIGN)_12/final.def
+.PHONY: test-floorplan
+test-floorplan:
+	python3 tests/floorplan_faults.py $(FLOORPLAN_DEF) --work build/floorplan_faults
+
 include flow/views.mk
+include flow/base12.mk

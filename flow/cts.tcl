@@ -218,6 +218,15 @@ foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
 }
 
+# SPARE FLOPS
+# The tree builder stops on a dont_touch sink, so the spare flops are kept
+# from repair and resizing only once the tree is built.
+if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.2"} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+  }
+}
+
 # REPORTS
 estimate_parasitics -placement
 report_slacks cts

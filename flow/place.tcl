@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 set reports $build/reports
 file mkdir $reports
+set next_stepping [expr {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.2"}]
+if {$next_stepping} { source [file join $flow_dir settings_12.tcl] }
 
 set_routing_layers -signal $min_layer-$max_layer
 
@@ -49,6 +51,9 @@ foreach tie_pin $tie_pins {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SPARE CELLS
+if {$next_stepping} { source [file join $flow_dir spares.tcl] }
+
 # SCAN CHAINS
 source [file join $flow_dir scan_stitch.tcl]
 
@@ -75,6 +80,9 @@ repair_timing -setup -skip_pin_swap
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# SHARED TIE CELLS
+if {$next_stepping} { source [file join $flow_dir ties.tcl] }
 global_connect
 check_placement
 

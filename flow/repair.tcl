@@ -44,6 +44,10 @@ unset_case_analysis [get_ports $test_enables]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 read_constraints_after_tree
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.2"} {
+  source [file join $flow_dir test_modes.tcl]
+  repair_test_mode_holds
+}
 
 # Only new and resized cells are legalized; the rest stay where they are.
 set changed {}

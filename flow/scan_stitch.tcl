@@ -44,19 +44,53 @@ proc serpentine {insts} {
 set core [serpentine [dict get $domains core_clk]]
 set reg [expr {[dict exists $domains reg_clk] ? [serpentine [dict get $domains reg_clk]] : {}}]
 
+# CHAIN ENDS
+# In the next stepping each chain ends on a control register: one bit, reset
+# by the reset tree, and nearest its scan_out pin of those left. The scan
+# output then reads a known value from reset on.
+set ends {}
+if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.2"} {
+  proc control_register {inst} {
+    set name [$inst getName]
+    if {[string match $::spare_prefix* $name] || [regexp $::sync_first_stage $name]} { return 0 }
+    if {[string first {[} [lindex [split $name .] end]] >= 0} { return 0 }
+    set reset [[$inst findITerm RESET_B] getNet]
+    if {$reset eq "NULL"} { return 0 }
+    foreach iterm [$reset getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+  }
+  set candidates [lmap inst $core { expr {[control_register $inst] ? $inst : [continue]} }]
+  for {set i 0} {$i < $scan_chains} {incr i} {
+    set pin [[$block findBTerm "scan_out\[$i\]"] getBBox]
+    set best ""
+    foreach inst $candidates {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+      if {$inst ni $ends && ($best eq "" || $distance < [lindex $best 0])} { set best [list $distance $inst] }
+    }
+    if {$best eq ""} { error "scan: no control register left to end chain $i" }
+    lappend ends [lindex $best 1]
+    puts [format "scan: chain %d ends on %s, %.0f um from scan_out" $i [[lindex $best 1] getName] \
+      [expr {double([lindex $best 0]) / $dbu}]]
+  }
+  set core [lmap inst $core { expr {$inst in $ends ? [continue] : $inst} }]
+}
+
 # The register-port flops open the last chain, and a lockup latch follows
 # them where the chain enters the core flops, so that every chain ends on a
 # core flop and no scan output reads the register port's domain. The chains
 # differ by one flop at most.
-set total [expr {[llength $core] + [llength $reg]}]
+set total [expr {[llength $core] + [llength $reg] + [llength $ends]}]
 set chains {}
 set start 0
 for {set i 0} {$i < $scan_chains} {incr i} {
-  set size [expr {$total / $scan_chains + ($i < $total % $scan_chains)}]
+  set size [expr {$total / $scan_chains + ($i < $total % $scan_chains) - [llength $ends] / $scan_chains}]
   if {$i == $scan_chains - 1} {
-    lappend chains [concat $reg [lrange $core $start end]]
+    lappend chains [concat $reg [lrange $core $start end] [lrange $ends $i $i]]
   } else {
-    lappend chains [lrange $core $start [expr {$start + $size - 1}]]
+    lappend chains [concat [lrange $core $start [expr {$start + $size - 1}]] [lrange $ends $i $i]]
   }
   incr start $size
 }

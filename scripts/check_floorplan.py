@@ -2,6 +2,7 @@
 """Holds a floorplanned or placed DEF of ppc_rx to the floorplan and scan targets."""
 
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -101,7 +102,9 @@ def read_def(path):
         use = re.search(r"\+\s+USE\s+(\w+)", rest)
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", rest)
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", rest)
         pins[name] = {
+            "direction": direction.group(1) if direction else None,
             "use": use.group(1) if use else "SIGNAL",
             "layers": layers,
             "at": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
@@ -127,7 +130,9 @@ def read_def(path):
         name, rest = match.groups()
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
         signal_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
+    declared = {name: int(count) for name, count in re.findall(r"^(COMPONENTS|NETS|BLOCKAGES)\s+(\d+)\s*;", text, re.M)}
     return {"points": points, "components": components, "rows": rows, "pins": pins, "blockages": blockages,
+            "declared": declared,
             "special_layers": special_layers, "nets": nets, "signal_layers": signal_layers,
             "text_layers": set(re.findall(r"\b(TopMetal2)\b", sections(text, "SPECIALNETS") + sections(text, "NETS")
                                            + sections(text, "PINS")))}
@@ -337,7 +342,519 @@ def check(args):
         item(True, "scan chains", f"{len(scan)} scan flops, chains not yet stitched", state="open")
     else:
         item(stitched == CHAINS, "scan chains", f"{stitched} chains from the scan inputs, {CHAINS} expected")
+    if args.stepping == "1.2":
+        try:
+            next_stepping(args, settings, design, sizes, boxes, cell_area, item)
+        except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
+            item(False, "next stepping", f"cannot run: {error}")
     return stage, results
+
+
+# NEXT STEPPING
+TIE_MASTERS = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
+BUFFER_PREFIX = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate", "sg13g2_dlyb")
+CLOCK_PASS = {"sg13g2_buf_": ("A", "X"), "sg13g2_inv_": ("A", "Y"), "sg13g2_slgcp_": ("CLK", "GCLK"),
+              "sg13g2_dlygate": ("A", "X")}
+SLOW_CORNER = "slow_1p08V_125C"
+
+
+def read_stepping_settings(path):
+    with open(path) as handle:
+        text = handle.read()
+    values = {}
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+([^\s\[{;]+)", text, re.M):
+        values[match.group(1)] = match.group(2)
+    mix = re.search(r"^\s*set\s+spare_mix\s+\{([^}]*)\}", text, re.M)
+    if not mix:
+        raise Unreadable(f"{path} has no spare_mix")
+    words = mix.group(1).split()
+    if not words or len(words) % 3:
+        raise Unreadable(f"spare_mix in {path} is not a list of kind, master and count")
+    values["spare_mix"] = {kind: (master, int(count)) for kind, master, count in zip(words[::3], words[1::3], words[2::3])}
+    for key in ("spare_prefix", "spare_reach", "tie_max_loads", "tie_max_cap_pf", "tie_reach"):
+        if key not in values:
+            raise Unreadable(f"{path} lacks {key}")
+    return values
+
+
+def read_lef_pins(paths):
+    """Mean of each pin's shape centres, in the master's own frame, as the placer takes it."""
+    pins = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        shapes = []
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin, shapes = words[1], []
+                elif words[0] == "RECT" and pin:
+                    shapes.append([float(value) for value in words[1:5]])
+                elif words[0] == "END" and pin and words[1:2] == [pin]:
+                    if shapes:
+                        pins[macro][pin] = (sum(s[0] + s[2] for s in shapes) / 2 / len(shapes),
+                                            sum(s[1] + s[3] for s in shapes) / 2 / len(shapes))
+                    pin = None
+    return pins
+
+
+def oriented(point, size, orient):
+    (x, y), (width, height) = point, size
+    return {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orient]
+
+
+def read_liberty(path):
+    """Direction and capacitance (pF) of every pin, by cell."""
+    cells = defaultdict(dict)
+    unit = 1.0
+    stack = []
+    header = re.compile(r"\s*(cell|bus|pin)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{")
+    with open(path) as handle:
+        for line in handle:
+            match = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", line)
+            if match:
+                unit = float(match.group(1)) * {"pf": 1.0, "ff": 1e-3}[match.group(2).lower()]
+            opens, closes = line.count("{"), line.count("}")
+            match = header.match(line)
+            if match and opens:
+                kind, name = match.groups()
+                entry = {"kind": kind, "name": name.strip(), "direction": None, "capacitance": None}
+                if kind == "pin" and stack and stack[-1] and stack[-1]["kind"] == "bus":
+                    entry["direction"] = stack[-1]["direction"]
+                    entry["capacitance"] = stack[-1]["capacitance"]
+                stack.append(entry)
+                opens -= 1
+            stack += [None] * opens
+            if stack and stack[-1] and stack[-1]["kind"] in ("bus", "pin"):
+                match = re.match(r"\s*(direction|capacitance|rise_capacitance|fall_capacitance)\s*:\s*\"?([^\";]+)", line)
+                if match:
+                    key, value = match.groups()
+                    if key == "direction":
+                        stack[-1]["direction"] = value.strip()
+                    elif key == "capacitance":
+                        stack[-1]["capacitance"] = float(value) * unit
+                        stack[-1]["plain"] = True
+                    elif not stack[-1].get("plain"):
+                        stack[-1]["capacitance"] = max(float(value) * unit, stack[-1]["capacitance"] or 0.0)
+            for _ in range(closes):
+                if not stack:
+                    raise Unreadable(f"{path}: unbalanced braces")
+                entry = stack.pop()
+                if not entry or entry["kind"] == "cell":
+                    continue
+                # A scan flop's test_cell group repeats its pins without
+                # capacitance, so only pins directly under a cell or bus count.
+                if not stack or not stack[-1] or stack[-1]["kind"] not in ("cell", "bus"):
+                    continue
+                cell = next(group["name"] for group in stack if group and group["kind"] == "cell")
+                bits = re.match(r"(.+)\[(\d+):(\d+)\]$", entry["name"])
+                names = [f"{bits.group(1)}[{index}]" for index in
+                         range(min(int(bits.group(2)), int(bits.group(3))), max(int(bits.group(2)), int(bits.group(3))) + 1)] \
+                    if bits else [entry["name"]]
+                for name in names:
+                    old = cells[cell].get(name)
+                    if old is None or (entry["kind"] == "pin" and not bits):
+                        cells[cell][name] = (entry["direction"], entry["capacitance"])
+    return cells
+
+
+def read_spef(path, wanted):
+    """Total capacitance (pF) of the wanted nets, keyed as in the DEF."""
+    plain = {name.replace("\\", ""): name for name in wanted}
+    names, totals = {}, {}
+    unit = None
+    in_map = False
+    with open(path) as handle:
+        for line in handle:
+            if in_map and line.startswith("*") and line[1:2].isdigit():
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1]
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif line.startswith(("*PORTS", "*D_NET")) and in_map:
+                in_map = False
+            if line.startswith("*C_UNIT"):
+                value, scale = line.split()[1:3]
+                unit = float(value) * {"PF": 1.0, "FF": 1e-3}[scale.upper()]
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                name = names.get(words[1], words[1]).replace("\\", "")
+                if name in plain:
+                    if unit is None:
+                        raise Unreadable(f"{path} has no *C_UNIT ahead of its nets")
+                    totals[plain[name]] = float(words[2]) * unit
+    return totals
+
+
+def open_pieces(rows, blockages, row_height):
+    """Row stretches that no placement blockage covers."""
+    for row_x, row_y, length, _ in rows:
+        pieces = [(row_x, row_x + length)]
+        for x1, y1, x2, y2 in blockages:
+            if y1 < row_y + row_height - 0.001 and y2 > row_y + 0.001:
+                pieces = [part for start, end in pieces
+                          for part in ((start, min(end, x1)), (max(start, x2), end)) if part[1] - part[0] > 0.001]
+        for start, end in pieces:
+            yield start, row_y, end - start
+
+
+def row_reach(rows, blockages, centres, site_width, row_height):
+    """Largest Manhattan distance from a usable row site's centre to the nearest cluster centre."""
+    order = sorted(centres)
+    xs = [x for x, _ in order]
+    worst = (0.0, None)
+    for row_x, row_y, length in open_pieces(rows, blockages, row_height):
+        y = row_y + row_height / 2
+        low, high = row_x + site_width / 2, row_x + length - site_width / 2
+        if high < low:
+            continue
+        offsets = [abs(y - cy) for _, cy in order]
+        # Distance along the row is x + (d - cx) to clusters at or west of x
+        # and (cx + d) - x to those east of it, so prefix and suffix minima
+        # give the nearest cluster on each side.
+        west = []
+        best = float("inf")
+        for cx, offset in zip(xs, offsets):
+            best = min(best, offset - cx)
+            west.append(best)
+        east = [0.0] * len(xs)
+        best = float("inf")
+        for index in range(len(xs) - 1, -1, -1):
+            best = min(best, xs[index] + offsets[index])
+            east[index] = best
+        stops = [low] + [x for x in xs if low < x < high] + [high]
+        for start, end in zip(stops, stops[1:] + [None]):
+            end = start if end is None else end
+            left = bisect.bisect_right(xs, start) - 1
+            right = bisect.bisect_left(xs, end)
+            a = west[left] if left >= 0 else float("inf")
+            b = east[right] if right < len(xs) else float("inf")
+            x = min(max((b - a) / 2, start), end) if a < float("inf") and b < float("inf") else (start if a == float("inf") else end)
+            value = min(x + a, b - x)
+            if value > worst[0]:
+                worst = (value, (x, y))
+    return worst
+
+
+def overlaps(box, other):
+    return box[0] < other[2] - 0.001 and box[2] > other[0] + 0.001 and box[1] < other[3] - 0.001 and box[3] > other[1] + 0.001
+
+
+def next_stepping(args, settings, design, sizes, ram_boxes, cell_area, item):
+    step = read_stepping_settings(os.path.join(os.path.dirname(args.settings), "settings_12.tcl"))
+    for key in ("row_height", "site_width", "pin_strip", "halo_y", "platform", "sram_views"):
+        if key not in settings:
+            raise Unreadable(f"settings lack {key}")
+    components, nets, pins = design["components"], design["nets"], design["pins"]
+    for section, table in (("COMPONENTS", components), ("NETS", nets)):
+        if design["declared"].get(section) != len(table):
+            raise Unreadable(f"{section} declares {design['declared'].get(section)} but {len(table)} were read")
+    if not design["rows"]:
+        raise Unreadable("no ROW statements")
+    if not design["blockages"] or design["declared"].get("BLOCKAGES", 0) != len(design["blockages"]):
+        raise Unreadable(f"BLOCKAGES declares {design['declared'].get('BLOCKAGES')} but {len(design['blockages'])} "
+                         "placement blockages were read")
+    row_height, site_width = float(settings["row_height"]), float(settings["site_width"])
+
+    # LIBRARY VIEWS
+    masters = {c["master"] for c in components.values()}
+    ram_masters = sorted(master for master in masters if master.startswith(RAM_PREFIX))
+    lefs = [os.path.join(settings["platform"], "lef", "sg13g2_stdcell.lef")]
+    lefs += [os.path.join(settings["sram_views"], "lef", master + ".lef") for master in ram_masters]
+    pin_spots = read_lef_pins(lefs)
+    liberty = read_liberty(os.path.join(settings["platform"], "lib", f"sg13g2_stdcell_{SLOW_CORNER}.lib"))
+    for master in ram_masters:
+        liberty.update(read_liberty(os.path.join(settings["sram_views"], "lib", f"{master}_{SLOW_CORNER}.lib")))
+
+    def pin_info(comp, pin):
+        entry = liberty.get(components[comp]["master"], {})
+        plain = pin.replace("\\", "")
+        return entry.get(plain) or entry.get(re.sub(r"\[\d+\]$", "", plain))
+
+    def box_of(name):
+        c = components[name]
+        width, height = sizes[c["master"]]
+        if c["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (c["at"][0], c["at"][1], c["at"][0] + width, c["at"][1] + height)
+
+    def pin_at(comp, pin):
+        if comp == "PIN":
+            return pins[pin]["at"] if pin in pins else None
+        c = components[comp]
+        spot = pin_spots.get(c["master"], {}).get(pin.replace("\\", ""))
+        if spot is None or c["at"] is None:
+            return None
+        x, y = oriented(spot, sizes[c["master"]], c["orient"])
+        return (c["at"][0] + x, c["at"][1] + y)
+
+    # CONNECTIVITY
+    net_of_pin = {}
+    for net, connections in nets.items():
+        for comp, pin in connections:
+            if comp != "PIN" and comp not in components:
+                raise Unreadable(f"net {net} connects {comp}, which is not a component")
+            net_of_pin[(comp, pin)] = net
+
+    def is_driver(comp, pin):
+        if comp == "PIN":
+            return pins.get(pin, {}).get("direction") == "INPUT"
+        info = pin_info(comp, pin)
+        return bool(info) and info[0] in ("output", "inout")
+
+    tie_cells = {name: c for name, c in components.items() if c["master"] in TIE_MASTERS}
+    tie_net = {}
+    for name, c in tie_cells.items():
+        net = net_of_pin.get((name, TIE_MASTERS[c["master"]]))
+        if net is not None:
+            tie_net[net] = name
+    polarity = {net: "low" if tie_cells[tie]["master"] == "sg13g2_tielo" else "high" for net, tie in tie_net.items()}
+
+    # SPARE CLUSTERS
+    prefix = step["spare_prefix"]
+    mix = step["spare_mix"]
+    pattern = re.compile(r"^%s(\d+)_([a-z]+)(\d+)$" % re.escape(prefix))
+    clusters = defaultdict(list)
+    strays = []
+    for name, c in components.items():
+        match = pattern.match(name)
+        if match and match.group(2) in mix:
+            clusters[int(match.group(1))].append((name, match.group(2)))
+        elif name.startswith(prefix) and c["master"] not in TIE_MASTERS:
+            strays.append(name)
+    spares = {name: kind for members in clusters.values() for name, kind in members}
+    spare_area = sum(sizes[components[name]["master"]][0] * sizes[components[name]["master"]][1] for name in spares)
+    numbers = sorted(clusters)
+    gaps = sorted(set(range(numbers[-1] + 1)) - set(numbers)) if numbers else []
+    text = (f"{len(clusters)} clusters, {len(spares)} cells, {spare_area:.0f} um2 ({100 * spare_area / cell_area:.2f}% of "
+            f"the standard-cell area)")
+    if not clusters:
+        text = "no spare cells"
+    elif gaps:
+        text += f"; cluster numbers missing: {', '.join(map(str, gaps[:10]))}"
+    if strays:
+        text += f"; names outside the convention: {', '.join(strays[:5])}"
+    item(bool(clusters) and not gaps and not strays, "spare clusters", text)
+
+    short = []
+    for number, members in sorted(clusters.items()):
+        count = defaultdict(int)
+        for name, kind in members:
+            count[kind] += 1
+            if components[name]["master"] != mix[kind][0]:
+                short.append(f"{name} is {components[name]['master']}")
+        short += [f"cluster {number} has {count[kind]} {kind}" for kind in mix if count[kind] != mix[kind][1]]
+    per_cluster = sum(count for _, count in mix.values())
+    item(bool(clusters) and not short, "spare mix", f"every cluster holds the {per_cluster} cells of the mix "
+         f"({', '.join(f'{count} {kind}' for kind, (_, count) in mix.items())})" if not short
+         else f"{len(short)} faults: {'; '.join(short[:6])}")
+
+    loose = [name for name in spares if components[name]["status"] != "FIXED"]
+    item(bool(spares) and not loose, "spare status", "every spare FIXED" if not loose
+         else f"{len(loose)} not FIXED: {', '.join(sorted(loose)[:5])}")
+
+    centres = []
+    for number, members in sorted(clusters.items()):
+        boxes = [box_of(name) for name, _ in members if components[name]["at"]]
+        if boxes:
+            centres.append((sum(b[0] + b[2] for b in boxes) / 2 / len(boxes), sum(b[1] + b[3] for b in boxes) / 2 / len(boxes)))
+    reach = float(step["spare_reach"])
+    if centres:
+        # Sites under a placement blockage are left out: a row that crosses
+        # a channel keeps its sites there, but no cell can stand on them.
+        worst, spot = row_reach(design["rows"], design["blockages"], centres, site_width, row_height)
+        item(worst <= reach, "spare reach", f"every usable row site within {worst:.1f} um of a cluster centre, at "
+             f"most {reach:g} um (worst at {spot[0]:.1f}, {spot[1]:.1f})")
+    else:
+        item(False, "spare reach", "no cluster to measure from")
+
+    # Wrapper strips as the placement made them: pin_strip deep, halo_y
+    # beyond the SRAM's pin edge, over its width.
+    strip_depth, clearance = float(settings["pin_strip"]), float(settings["halo_y"])
+    strips = []
+    for name, (x1, y1, x2, y2) in ram_boxes.items():
+        c = components[name]
+        spot = pin_spots.get(c["master"], {}).get("A_CLK")
+        if spot is None:
+            raise Unreadable(f"no A_CLK pin for {c['master']}")
+        pin_y = c["at"][1] + oriented(spot, sizes[c["master"]], c["orient"])[1]
+        if pin_y > (y1 + y2) / 2:
+            strips.append((x1, y2 + clearance, x2, y2 + clearance + strip_depth))
+        else:
+            strips.append((x1, y1 - clearance - strip_depth, x2, y1 - clearance))
+    rows_at = defaultdict(list)
+    for row_x, row_y, length, _ in design["rows"]:
+        rows_at[round(row_y, 3)].append((row_x, row_x + length))
+    misplaced = []
+    for name in sorted(spares):
+        if components[name]["at"] is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        box = box_of(name)
+        if any(overlaps(box, blockage) for blockage in design["blockages"]):
+            misplaced.append(f"{name} in a channel or gap")
+        elif any(overlaps(box, strip) for strip in strips):
+            misplaced.append(f"{name} in a wrapper strip")
+        elif not any(x1 <= box[0] + 0.001 and box[2] <= x2 + 0.001 for x1, x2 in rows_at.get(round(box[1], 3), [])):
+            misplaced.append(f"{name} off the rows")
+    item(bool(spares) and not misplaced, "spare keep-outs", f"no spare in the {len(design['blockages'])} channels and "
+         f"gaps or the {len(strips)} wrapper strips, all on rows" if not misplaced
+         else f"{len(misplaced)} misplaced: {', '.join(misplaced[:5])}")
+
+    # Gate inputs and the flop's D tie low, RESET_B ties high, CLK hangs on
+    # the core_clk tree, SCE on scan_en, and SCD and Q link into a chain.
+    def reached(port, passes):
+        sinks, seen = set(), set()
+        queue = [net_of_pin.get(("PIN", port))]
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for comp, pin in nets[net]:
+                if comp == "PIN":
+                    continue
+                master = components[comp]["master"]
+                through = next((arc for start, arc in passes.items() if master.startswith(start)), None)
+                if through and pin == through[0] and comp not in spares:
+                    queue.append(net_of_pin.get((comp, through[1])))
+                elif not is_driver(comp, pin):
+                    sinks.add((comp, pin))
+        return sinks
+    def chained(net, passes):
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            onward = None
+            for comp, pin in nets[net]:
+                if pin == "SCD" or (comp == "PIN" and pins.get(pin, {}).get("direction") == "OUTPUT"):
+                    return True
+                master = components[comp]["master"] if comp != "PIN" else ""
+                through = next((arc for start, arc in passes.items() if master.startswith(start)), None)
+                if through and pin == through[0]:
+                    onward = net_of_pin.get((comp, through[1]))
+            net = onward
+        return False
+
+    clock_sinks = reached("core_clk", CLOCK_PASS)
+    buffers = {start: arc for start, arc in CLOCK_PASS.items() if start != "sg13g2_slgcp_"}
+    enable_sinks = reached("scan_en", buffers)
+    wrong = []
+    for name, kind in sorted(spares.items()):
+        for pin, (direction, _) in liberty.get(components[name]["master"], {}).items():
+            if direction != "input":
+                continue
+            net = net_of_pin.get((name, pin))
+            if kind == "dff" and pin == "CLK":
+                good = (name, pin) in clock_sinks
+            elif kind == "dff" and pin == "SCE":
+                good = (name, pin) in enable_sinks
+            elif kind == "dff" and pin == "SCD":
+                good = net is not None and net not in tie_net and any(
+                    is_driver(comp, term) for comp, term in nets[net] if (comp, term) != (name, pin))
+            else:
+                good = polarity.get(net) == ("high" if pin == "RESET_B" else "low")
+            if not good:
+                wrong.append(f"{name}/{pin}")
+        if kind == "dff" and not chained(net_of_pin.get((name, "Q")), buffers):
+            wrong.append(f"{name}/Q")
+    item(bool(spares) and not wrong, "spare connections", "gate inputs and D tied low, RESET_B high, CLK on the "
+         "core_clk tree, SCE on scan_en, every flop in a chain" if not wrong
+         else f"{len(wrong)} pins wrong: {', '.join(wrong[:6])}")
+
+    # TIE CELLS
+    tie_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in tie_cells.values())
+    high = sum(1 for c in tie_cells.values() if c["master"] == "sg13g2_tiehi")
+    item(bool(tie_cells), "tie cells", f"{len(tie_cells)} ({high} high, {len(tie_cells) - high} low), {tie_area:.0f} um2 "
+         f"({100 * tie_area / cell_area:.2f}% of the standard-cell area), {len(tie_net)} tie nets")
+
+    loads_of = {}
+    doubled = []
+    for net, tie in tie_net.items():
+        driver = (tie, TIE_MASTERS[tie_cells[tie]["master"]])
+        loads_of[net] = [connection for connection in nets[net] if connection != driver]
+        if any(is_driver(comp, pin) for comp, pin in loads_of[net]):
+            doubled.append(net)
+    for tie in tie_cells:
+        if tie not in tie_net.values():
+            loads_of[f"({tie} unconnected)"] = []
+    limit = int(step["tie_max_loads"])
+    counts = defaultdict(int)
+    for loads in loads_of.values():
+        counts[len(loads)] += 1
+    most = max(loads_of, key=lambda net: len(loads_of[net])) if loads_of else None
+    biggest = len(loads_of[most]) if most else 0
+    over = [net for net, loads in loads_of.items() if len(loads) > limit]
+    text = (f"largest tie net {biggest} loads ({most}), at most {limit}; ties by load count: "
+            + ", ".join(f"{number} with {count}" for count, number in sorted(counts.items())))
+    if over:
+        text += f"; {len(over)} over the limit"
+    if doubled:
+        text += f"; {len(doubled)} nets with a second driver ({doubled[0]})"
+    item(bool(loads_of) and not over and not doubled, "tie loads", text)
+
+    tie_reach = float(step["tie_reach"])
+    far, unknown = (0.0, None), []
+    for net, loads in loads_of.items():
+        if net not in tie_net:
+            continue
+        tie = tie_net[net]
+        box = box_of(tie)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        for comp, pin in loads:
+            spot = pin_at(comp, pin)
+            if spot is None:
+                unknown.append(f"{comp}/{pin}")
+                continue
+            span = abs(spot[0] - centre[0]) + abs(spot[1] - centre[1])
+            if span > far[0]:
+                far = (span, f"{comp}/{pin} from {tie}")
+    item(bool(tie_net) and not unknown and far[0] <= tie_reach, "tie reach",
+         f"every load within {far[0]:.1f} um of its tie cell's centre, at most {tie_reach:g} um"
+         + (f" (worst {far[1]})" if far[1] else "")
+         + (f"; no location for {len(unknown)} load pins ({', '.join(unknown[:3])})" if unknown else ""))
+
+    buffered = [f"{net} drives {comp}" for net, loads in loads_of.items() for comp, _ in loads
+                if comp != "PIN" and comp not in spares and components[comp]["master"].startswith(BUFFER_PREFIX)]
+    item(bool(tie_net) and not buffered, "tie buffering", "no tie net drives a buffer or inverter other than a spare"
+         if not buffered else f"{len(buffered)} buffered: {', '.join(buffered[:4])}")
+
+    # TIE CAPACITANCE
+    cap_limit = float(step["tie_max_cap_pf"])
+    if not args.spef:
+        item(True, "tie capacitance", "not measured without --spef", state="open")
+        return
+    wires = read_spef(args.spef, tie_net)
+    # A tie net without a load has no wire and no SPEF entry.
+    missing = sorted(net for net in set(tie_net) - set(wires) if loads_of[net])
+    wires.update({net: 0.0 for net in tie_net if net not in wires and not loads_of[net]})
+    worst = (0.0, None, 0.0)
+    no_cap = []
+    for net in tie_net:
+        if net not in wires:
+            continue
+        load = 0.0
+        for comp, pin in loads_of[net]:
+            info = pin_info(comp, pin) if comp != "PIN" else ("output", 0.0)
+            if not info or info[1] is None:
+                no_cap.append(f"{comp}/{pin}")
+                continue
+            load += info[1]
+        if wires[net] + load > worst[0]:
+            worst = (wires[net] + load, net, wires[net])
+    text = (f"worst {worst[0]:.4f} pF ({worst[1]}, wire {worst[2]:.4f} pF), under {cap_limit:g} pF, from "
+            f"{os.path.basename(args.spef)}" if worst[1] else "no tie net measured")
+    if missing:
+        text += f"; {len(missing)} tie nets not in the SPEF ({missing[0]})"
+    if no_cap:
+        text += f"; no Liberty capacitance for {len(no_cap)} pins ({no_cap[0]})"
+    item(bool(worst[1]) and not missing and not no_cap and worst[0] < cap_limit, "tie capacitance", text)
 
 
 def main():
@@ -345,7 +862,12 @@ def main():
     parser.add_argument("def_file", help="floorplan or placed DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--stage", choices=("floorplan", "place"), help="default: from the DEF's placement")
+    parser.add_argument("--stepping", choices=("1.0", "1.1", "1.2"), default="1.0",
+                        help="1.2 adds the spare cells and shared tie cells, from settings_12.tcl beside --settings")
+    parser.add_argument("--spef", help="with --stepping 1.2: parasitics for the tie nets' capacitance")
     args = parser.parse_args()
+    if args.spef and args.stepping != "1.2":
+        parser.error("--spef needs --stepping 1.2")
     try:
         stage, results = check(args)
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:

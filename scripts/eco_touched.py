@@ -35,6 +35,11 @@ CLOCK_CELLS = (
     (re.compile(r'^sg13g2_slgcp_'), 'CLK', 'GCLK'),
 )
 
+# Spare and tie cells stay as the base placed them, and every tie net keeps
+# its pins.
+SPARE = re.compile(r'^spare_\d+_[a-z]+\d+$')
+TIE_PINS = {'sg13g2_tiehi': 'L_HI', 'sg13g2_tielo': 'L_LO'}
+
 ORIENTS = {'N', 'S', 'E', 'W', 'FN', 'FS', 'FE', 'FW'}
 PLACE_KEYS = {'PLACED', 'FIXED', 'FIRM', 'COVER'}
 SKIPPED_SECTIONS = {'PROPERTYDEFINITIONS', 'VIAS', 'NONDEFAULTRULES', 'STYLES', 'REGIONS', 'BLOCKAGES',
@@ -313,6 +318,22 @@ def clock_tree(design):
     return cells, nets, sinks
 
 
+# TIE NETS
+def tie_nets(design):
+    """The connections of each tie cell's output net, by tie cell."""
+    net_of = {}
+    for net, connections in design.nets.items():
+        for connection in connections:
+            net_of[connection] = net
+    found = {}
+    for name, record in design.components.items():
+        pin = TIE_PINS.get(record[0])
+        if pin:
+            net = net_of.get((name, pin))
+            found[name] = frozenset(design.nets[net]) if net else frozenset()
+    return found
+
+
 # COMPARISON
 def pin_microns(pin, units):
     return {
@@ -411,6 +432,42 @@ def compare(base, eco, fill, limit, max_move):
     if largest > max_move:
         failures.append(f'largest move {largest:.2f} um ({largest_name}) is over {max_move:g} um')
 
+    # SPARE AND TIE CELLS
+    def frozen_kind(name, record):
+        return 'tie' if record[0] in TIE_PINS else 'spare' if SPARE.match(name) else None
+    kept = {name for name, record in base_cells.items() if frozen_kind(name, record)}
+    kept |= {name for name, record in eco_cells.items() if frozen_kind(name, record)}
+    kept_changes = []
+    for name in sorted(kept):
+        old, new = base_cells.get(name), eco_cells.get(name)
+        kind = frozen_kind(name, old or new)
+        if old is None:
+            kept_changes.append(f'{kind} {name} added ({new[0]})')
+        elif new is None:
+            kept_changes.append(f'{kind} {name} removed ({old[0]})')
+        elif old[0] != new[0]:
+            kept_changes.append(f'{kind} {name} resized {old[0]} -> {new[0]}')
+        elif old[1] != new[1] or old[4] != new[4] or name in moves:
+            kept_changes.append(f'{kind} {name} moved {place_text(old, base_units)} -> {place_text(new, eco_units)}')
+    base_spares = sum(1 for name in base_cells if SPARE.match(name))
+    base_ties = tie_nets(base)
+    eco_ties = tie_nets(eco)
+    tie_changes = []
+    for tie, connections in sorted(base_ties.items()):
+        now = eco_ties.get(tie)
+        if now is None:
+            tie_changes.append(f'tie net of {tie} gone with its tie cell')
+        elif now != connections:
+            lost = sorted(connections - now)
+            gained = sorted(now - connections)
+            tie_changes.append(f'tie net of {tie} changed: lost {lost[:3]}, gained {gained[:3]}')
+    new_ties = sorted(set(eco_ties) - set(base_ties))
+    tie_changes += [f'new tie net driven by {tie}' for tie in new_ties]
+    if kept_changes:
+        failures.append(f'{len(kept_changes)} spare or tie cells touched (first {kept_changes[0]})')
+    if tie_changes:
+        failures.append(f'{len(tie_changes)} tie nets changed (first {tie_changes[0]})')
+
     # FROZEN CELLS
     tree_cells, tree_nets, tree_sinks = clock_tree(base)
     srams = sorted(name for name, record in base.components.items() if SRAM.match(record[0]))
@@ -454,6 +511,10 @@ def compare(base, eco, fill, limit, max_move):
     lines.append(f'eco_touched: fill cells base {base_fill}, ECO {eco_fill} (not counted)')
     lines.append(f'eco_touched: frozen {len(srams)} SRAMs, {len(tree_cells)} clock tree cells on {len(tree_nets)} '
                  f'nets with {len(tree_sinks)} sinks, {len(base.pins)} pins, die area')
+    lines.append(f'eco_touched: spare and tie cells touched {len(kept_changes)} of {base_spares} spares and '
+                 f'{len(base_ties)} ties in the base')
+    lines.append(f'eco_touched: tie nets changed {len(tie_changes) - len(new_ties)} of {len(base_ties)}, '
+                 f'new {len(new_ties)}')
     for failure in failures:
         lines.append(f'eco_touched: FAIL {failure}')
     state = 'FAIL' if failures else 'PASS'
@@ -477,6 +538,12 @@ def compare(base, eco, fill, limit, max_move):
     report.append('')
     report.append('REMOVED')
     report += [f'{name} {base_cells[name][0]}' for name in removed]
+    report.append('')
+    report.append('SPARE AND TIE CELLS')
+    report += kept_changes
+    report.append('')
+    report.append('TIE NETS')
+    report += tie_changes
     report.append('')
     report.append('MOVED (resized cells included, um)')
     report += [f'{name} {moves[name]:.3f} {place_text(base_cells[name], base_units)} -> '

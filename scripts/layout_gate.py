@@ -40,6 +40,7 @@ def main():
     parser.add_argument('--build', default='build/ppc_rx')
     parser.add_argument('--routed', default='repair', help='stage whose router and antenna reports hold the last wiring')
     parser.add_argument('--prefix', default='', help='prefix of this layout\'s keys in signoff/pending')
+    parser.add_argument('--modes', default='', help='test modes, comma-separated, whose slack report must be present')
     args = parser.parse_args()
     build = ROOT / args.build
     reports = build / 'reports'
@@ -81,6 +82,26 @@ def main():
         item(f'slack_{check}_{corner}', int(wns < 0), f'WNS {wns:+.3f} ns TNS {tns:.3f} ns')
     if found != 4:
         raise SystemExit(f'layout_gate: {found} of 4 slack lines in {slack}')
+
+    # TEST MODES
+    # Every mode report that the final stage wrote is read, and a mode named
+    # by --modes must have one.
+    required = {mode for mode in args.modes.split(',') if mode}
+    present = {path.name[len('final_slack_'):-len('.rpt')] for path in reports.glob('final_slack_*.rpt')}
+    for mode in sorted(required | present):
+        slack = reports / f'final_slack_{mode}.rpt'
+        if not slack.exists():
+            raise SystemExit(f'layout_gate: no slack report for mode {mode} ({slack})')
+        found = 0
+        for line in slack.read_text().splitlines():
+            match = re.match(r'final (\w+) (setup|hold) wns (-?[\d.]+) tns (-?[\d.]+)$', line.strip())
+            if not match:
+                raise SystemExit(f'layout_gate: unparsed line in {slack}: {line!r}')
+            corner, check, wns, tns = match.group(1), match.group(2), float(match.group(3)), float(match.group(4))
+            found += 1
+            item(f'slack_{mode}_{check}_{corner}', int(wns < 0), f'WNS {wns:+.3f} ns TNS {tns:.3f} ns')
+        if found != 4:
+            raise SystemExit(f'layout_gate: {found} of 4 slack lines in {slack}')
 
     # ROUTING
     missing = unrouted_nets(build / 'final.def')

@@ -8,13 +8,27 @@ from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
 CHECK = REPO / 'scripts' / 'eco_touched.py'
+SPARE = re.compile(r'^spare_\d+_[a-z]+\d+$')
+TIE_PINS = {'sg13g2_tiehi': 'L_HI', 'sg13g2_tielo': 'L_LO'}
+spare_base = []
 COMPONENT = re.compile(r'^(\s*- (\S+) (\S+) .*\( )(-?\d+) (-?\d+)( \) \S+ ;\s*)$')
 
 
 def find_lines(lines):
     found = {}
     section = None
+    tie_pin = None
     for index, line in enumerate(lines):
+        if section == 'nets':
+            if tie_pin in line and line.startswith('    - '):
+                found['tie_net'] = index
+                break
+            continue
+        if section == 'after':
+            if line.startswith('NETS '):
+                section = 'nets'
+                found['nets'] = index
+            continue
         if line.startswith('COMPONENTS '):
             section = 'components'
             found['count'] = index
@@ -24,7 +38,8 @@ def find_lines(lines):
         elif line.startswith('PINS '):
             section = 'pins'
         elif line.startswith('END PINS'):
-            break
+            section = 'after'
+            tie_pin = f'( {found.get("tie_name")} {TIE_PINS.get(found.get("tie_master"))} )'
         elif line.startswith('DIEAREA'):
             found['die'] = index
         elif section == 'components':
@@ -40,9 +55,17 @@ def find_lines(lines):
                 found.setdefault('removed' if 'nand' in found else 'nand', index)
             elif name.startswith('_') and master == 'sg13g2_a22oi_1':
                 found.setdefault('moved', index)
+            elif name.startswith('_') and master == 'sg13g2_inv_1':
+                found.setdefault('inverter', index)
+            elif SPARE.match(name) and master.endswith('_1'):
+                found.setdefault('spare', index)
+            elif master in TIE_PINS and 'tie' not in found:
+                found['tie'] = index
+                found['tie_name'], found['tie_master'] = name, master
         elif section == 'pins' and line.strip().startswith('- core_clk '):
             found['clock_pin'] = index
-    for key in ('count', 'end', 'die', 'sram', 'clock_buffer', 'nand', 'removed', 'moved', 'clock_pin'):
+    for key in ('count', 'end', 'die', 'sram', 'clock_buffer', 'nand', 'removed', 'moved', 'clock_pin', 'inverter', 'tie',
+                'nets', 'tie_net'):
         if key not in found:
             sys.exit(f'eco_touched_faults: no {key} line in the base DEF')
     return found
@@ -61,8 +84,28 @@ def pin_place(lines, start):
     return index
 
 
+# SPARE STAND-IN
+# A base without spares (release 1.0 and 1.1) gets one: an inverter is
+# renamed as a spare in a copy, which both sides of the spare cases read.
+def with_spare(lines, found, work):
+    if 'spare' in found:
+        return None, lines
+    index = found['inverter']
+    old = COMPONENT.match(lines[index]).group(2)
+    new = 'spare_0_inv0'
+    copy = list(lines)
+    copy[index] = lines[index].replace(f'- {old} ', f'- {new} ', 1)
+    for number in range(found['nets'], len(lines)):
+        if f'( {old} ' in lines[number]:
+            copy[number] = lines[number].replace(f'( {old} ', f'( {new} ')
+    path = work / 'base_spare.def'
+    path.write_text(''.join(copy))
+    found['spare'] = index
+    return path, copy
+
+
 # FAULT CASES
-def cases(lines, found):
+def cases(lines, found, spare_lines):
     count = int(lines[found['count']].split()[1])
     sram = lines[found['sram']]
     clock_buffer = lines[found['clock_buffer']]
@@ -70,6 +113,12 @@ def cases(lines, found):
     moved = lines[found['moved']]
     nand = lines[found['nand']]
     clock_pin = pin_place(lines, found['clock_pin'])
+    spare = spare_lines[found['spare']]
+    spare_master = spare.split()[2]
+    tie_name = lines[found['tie']].split()[1]
+    tie_net = lines[found['tie_net']]
+    nets = int(lines[found['nets']].split()[1])
+    new_tie = f'    - eco_tie_1 sg13g2_tielo + PLACED {moved.split("PLACED ", 1)[1]}'
 
     master = clock_buffer.split()[2]
     bigger = clock_buffer.replace(f' {master} ', ' sg13g2_buf_16 ' if master == 'sg13g2_buf_8' else ' sg13g2_buf_8 ')
@@ -100,11 +149,24 @@ def cases(lines, found):
         ('die area changed', {found['die']: lines[found['die']].replace('2101680', '2105460')}, [], 1,
          'FAIL die area changed'),
         ('DEF cut off in NETS', 'truncate', [], 1, 'NETS has no END'),
+        ('resized spare', {found['spare']: spare.replace(f' {spare_master} ', f' {spare_master[:-2]}_2 ')}, [], 1,
+         f'spare or tie cells touched (first spare {spare.split()[1]} resized', 'spare'),
+        ('spare moved 0.96 um', {found['spare']: shifted(spare, 960, 0)}, [], 1,
+         f'spare or tie cells touched (first spare {spare.split()[1]} moved', 'spare'),
+        ('removed tie', {found['count']: f'COMPONENTS {count - 1} ;\n', found['tie']: ''}, [], 1,
+         (f'tie {tie_name} removed', f'tie net of {tie_name} gone')),
+        ('tie net with a pin added', {found['tie_net']: tie_net.replace(' ( ', f' ( {nand.split()[1]} A ) ( ', 1)}, [], 1,
+         f'1 tie nets changed (first tie net of {tie_name} changed'),
+        ('new tie', {found['count']: f'COMPONENTS {count + 1} ;\n' + new_tie,
+                     found['nets']: f'NETS {nets + 1} ;\n    - eco_tie_net ( eco_tie_1 L_LO ) + USE SIGNAL ;\n'}, [], 1,
+         ('tie eco_tie_1 added', 'new tie net driven by eco_tie_1')),
     ]
 
 
 def run_case(number, case, lines, base, work):
-    title, edits, options, expected_code, expected_text = case
+    title, edits, options, expected_code, expected_text = case[:5]
+    if case[5:] == ('spare',):
+        base, lines = spare_base
     eco = work / f'case{number}.def'
     with open(eco, 'w') as handle:
         if edits == 'truncate':
@@ -116,7 +178,8 @@ def run_case(number, case, lines, base, work):
                             + options, capture_output=True, text=True)
     eco.unlink()
     output = result.stdout + result.stderr
-    good = result.returncode == expected_code and expected_text in output
+    texts = expected_text if isinstance(expected_text, tuple) else (expected_text,)
+    good = result.returncode == expected_code and all(text in output for text in texts)
     shown = [line for line in output.splitlines() if 'FAIL' in line or ' limit ' in line or 'Error' in line]
     return title, good, result.returncode, shown
 
@@ -137,10 +200,14 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     found = find_lines(lines)
-    jobs = cases(lines, found)
+    stand_in, spare_lines = with_spare(lines, found, work)
+    spare_base[:] = [stand_in or base, spare_lines]
+    jobs = cases(lines, found, spare_lines)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda item: run_case(item[0], item[1], lines, base, work), enumerate(jobs)))
 
+    if stand_in:
+        stand_in.unlink()
     wrong = 0
     for title, good, code, shown in results:
         wrong += not good
