@@ -1,8 +1,9 @@
 # FREE SITES
-# Each row line's taken spans (dbu). Fixed cells and placement blockages
-# count as taken, and so do placed cells and placement regions where asked.
-# Rows that cut_rows split keep one line per y, with a piece for each part.
-proc free_sites_map {keep_out_regions movable} {
+# Each row line's taken spans (dbu). Fixed cells, placement blockages and
+# the extra boxes {x1 y1 x2 y2} count as taken, and so do placed cells and
+# placement regions where asked. Rows that cut_rows split keep one line per
+# y, with a piece for each part.
+proc free_sites_map {keep_out_regions movable {extra {}}} {
   set block [ord::get_db_block]
   array unset ::free_pieces
   array unset ::free_taken
@@ -17,17 +18,19 @@ proc free_sites_map {keep_out_regions movable} {
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    if {$movable || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} { lappend boxes [$inst getBBox] }
+    if {$movable || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} { lappend boxes [box_of [$inst getBBox] 0] }
   }
-  foreach blockage [$block getBlockages] { lappend boxes [$blockage getBBox] }
+  foreach blockage [$block getBlockages] { lappend boxes [box_of [$blockage getBBox] 0] }
+  lappend boxes {*}$extra
   if {$keep_out_regions} {
     foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] { lappend boxes $box }
+      foreach box [$region getBoundaries] { lappend boxes [box_of $box 0] }
     }
   }
   foreach box $boxes {
-    foreach y [lines_across [$box yMin] [$box yMax]] {
-      lappend ::free_taken($y) [list [$box xMin] [$box xMax]]
+    lassign $box x1 y1 x2 y2
+    foreach y [lines_across $y1 $y2] {
+      lappend ::free_taken($y) [list $x1 $x2]
     }
   }
   foreach y $::free_lines {
@@ -42,6 +45,10 @@ proc free_sites_map {keep_out_regions movable} {
     }
     set ::free_taken($y) $merged
   }
+}
+
+proc box_of {rect grow} {
+  list [expr {[$rect xMin] - $grow}] [expr {[$rect yMin] - $grow}] [expr {[$rect xMax] + $grow}] [expr {[$rect yMax] + $grow}]
 }
 
 # Lines whose rows overlap y1 to y2.

@@ -13,6 +13,7 @@ set spare_pitch 160.0             ;# um between grid points
 set spare_reach 200.0             ;# um, Manhattan, from any row site to the nearest cluster
 set spare_search 60.0             ;# um round a grid point searched for free sites
 set spare_probe 20.0              ;# um between the row sites sampled for reach
+set spare_channel_clearance 40.0  ;# um from a channel or gap, whose mouth takes the cold ECO's buffers
 # kind, master, count. Gate inputs are tied low, a flop's D low and its
 # RESET_B high; outputs stay open. The flop takes core_clk and scan_en and
 # joins a chain (doc/plan.rst, Spare cells).

@@ -3,14 +3,31 @@ source [file join $flow_dir free_sites.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-free_sites_map 1 0
+
+# CHANNELS
+# The channels and gaps are the blockages that abut an SRAM's side. Spares
+# keep spare_channel_clearance from them, since the cold-grade ECO legalizes
+# the buffers that it plans inside a channel to its mouth.
+set sram_sides {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend sram_sides [[$inst getBBox] xMin] [[$inst getBBox] xMax] }
+}
+set clearance [expr {round($spare_channel_clearance * $dbu)}]
+set channels {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] in $sram_sides || [$box xMax] in $sram_sides} {
+    lappend channels [box_of $box $clearance]
+  }
+}
+free_sites_map 1 0 $channels
 
 # SPARE CLUSTERS
 # Clusters are placed after global placement, on the sites that fixed
-# cells, blockages and wrapper strips leave free, and the legalizer makes
-# room round them. Widest cells go first, each on the nearest free site to
-# the cluster's point. A grid point with no room within spare_search, on an
-# SRAM or in a channel, is left out.
+# cells, blockages, channel clearances and wrapper strips leave free, and the
+# legalizer makes room round them. Widest cells go first, each on the
+# nearest free site to the cluster's point. A grid point with no room within
+# spare_search, on an SRAM or in a channel, is left out.
 set cells {}
 foreach {kind master count} $spare_mix {
   for {set index 0} {$index < $count} {incr index} {
@@ -75,7 +92,7 @@ proc place_cluster {x y search} {
     $inst setLocation $spot_x $spot_y
     $inst setPlacementStatus FIRM
     if {[regexp {^tie(low|high)} $name -> polarity]} {
-      set net [odb::dbNet_create $::block $::spare_prefix${number}_$name]
+      set net [odb::dbNet_create $::block $::spare_prefix${number}_${name}_net]
       [$inst findITerm [expr {$polarity eq "high" ? "L_HI" : "L_LO"}]] connect $net
       dict lappend ties $polarity $net
       continue

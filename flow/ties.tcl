@@ -78,7 +78,7 @@ proc place_tie {polarity group} {
   dict incr ::count $polarity
   set name tie_${polarity}_[dict get $::count $polarity]
   set inst [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   claim_free $spot [$master getWidth]
   lassign $spot distance spot_x line orient
   $inst setOrient $orient

@@ -371,7 +371,7 @@ def read_stepping_settings(path):
     if not words or len(words) % 3:
         raise Unreadable(f"spare_mix in {path} is not a list of kind, master and count")
     values["spare_mix"] = {kind: (master, int(count)) for kind, master, count in zip(words[::3], words[1::3], words[2::3])}
-    for key in ("spare_prefix", "spare_reach", "tie_max_loads", "tie_max_cap_pf", "tie_reach"):
+    for key in ("spare_prefix", "spare_reach", "spare_channel_clearance", "tie_max_loads", "tie_max_cap_pf", "tie_reach"):
         if key not in values:
             raise Unreadable(f"{path} lacks {key}")
     return values
@@ -691,6 +691,16 @@ def next_stepping(args, settings, design, sizes, ram_boxes, cell_area, item):
     rows_at = defaultdict(list)
     for row_x, row_y, length, _ in design["rows"]:
         rows_at[round(row_y, 3)].append((row_x, row_x + length))
+    # Channels and gaps are the blockages that abut an SRAM's side. Spares keep
+    # clear of their mouths, where the cold-grade ECO legalizes its buffers.
+    sides = set()
+    for name, c in components.items():
+        if c["master"].startswith(RAM_PREFIX) and c["at"] is not None:
+            x1, _, x2, _ = box_of(name)
+            sides.update((round(x1, 3), round(x2, 3)))
+    gap = float(step["spare_channel_clearance"])
+    channels = [(x1 - gap, y1 - gap, x2 + gap, y2 + gap) for x1, y1, x2, y2 in design["blockages"]
+                if round(x1, 3) in sides or round(x2, 3) in sides]
     misplaced = []
     for name in sorted(spares):
         if components[name]["at"] is None:
@@ -699,12 +709,15 @@ def next_stepping(args, settings, design, sizes, ram_boxes, cell_area, item):
         box = box_of(name)
         if any(overlaps(box, blockage) for blockage in design["blockages"]):
             misplaced.append(f"{name} in a channel or gap")
+        elif any(overlaps(box, channel) for channel in channels):
+            misplaced.append(f"{name} within {gap:.0f} um of a channel or gap")
         elif any(overlaps(box, strip) for strip in strips):
             misplaced.append(f"{name} in a wrapper strip")
         elif not any(x1 <= box[0] + 0.001 and box[2] <= x2 + 0.001 for x1, x2 in rows_at.get(round(box[1], 3), [])):
             misplaced.append(f"{name} off the rows")
     item(bool(spares) and not misplaced, "spare keep-outs", f"no spare in the {len(design['blockages'])} channels and "
-         f"gaps or the {len(strips)} wrapper strips, all on rows" if not misplaced
+         f"gaps or within {gap:.0f} um of the {len(channels)} beside SRAMs, none in the {len(strips)} wrapper strips, "
+         "all on rows" if not misplaced
          else f"{len(misplaced)} misplaced: {', '.join(misplaced[:5])}")
 
     # Gate inputs and the flop's D tie low, RESET_B ties high, CLK hangs on
