@@ -128,3 +128,43 @@ metal-eco-links: $(BASE_11)/final.def
 
 test-gds-xor:
 	$(PYTHON_EXE) tests/gds_xor_faults.py --work build/gds_xor_faults
+
+# SPARE-CELL TRIAL
+# A metal-only ECO on base 1.2 that is not released. One buffer on a net with
+# wide slack is taken out in place, with its input tied and its output open,
+# and two spare inverters of a cluster within reach take its place in series.
+# The changed nets alone are routed with every other wire held, as in the
+# metal-only ECO above, and the new net between the inverters is spliced in
+# beside them. flow/base12.mk is read after this file, so base 1.2's folder
+# is named here again.
+TRIAL_BASE := build/$(DESIGN)_12
+TRIAL := build/$(DESIGN)_trial
+TRIAL_ENV = FLOW_BUILD=$(TRIAL) FLOW_SDC=$(SDC_FUNC) FLOW_HOOKS=$(PNR_HOOKS)
+TRIAL_SCRIPTS := eco/spare_trial.tcl eco/scan_end_final.tcl flow/settings.tcl flow/settings_12.tcl \
+  scripts/def_splice_nets.py flow/setup.tcl flow/report.tcl flow/clock_report.tcl $(EXTRACT_SCRIPTS)
+
+.PHONY: spare-trial spare-trial-gds spare-trial-layers spare-trial-equiv
+spare-trial: $(TRIAL)/final.def
+spare-trial-gds: $(TRIAL)/final.gds
+
+$(TRIAL)/eco.stamp: $(TRIAL_BASE)/final.def FORCE
+	$(call stamp,$(TRIAL_BASE)/final.def $(TRIAL_BASE)/final_slow.spef $(TRIAL_BASE)/final_fast.spef $(TRIAL_SCRIPTS) \
+	  $(HOOKS) $(SDC_FUNC),$(PNR_RUN) $(TRIAL_ENV))
+
+$(TRIAL)/final.def: $(TRIAL)/eco.stamp
+	$(TRIAL_ENV) ECO_BASE_DEF=$(TRIAL_BASE)/final.def ECO_BASE_SPEF=$(TRIAL_BASE)/final $(PNR_RUN) eco/spare_trial.tcl \
+	  > $(TRIAL)/spare_trial.log 2>&1 || { tail -20 $(TRIAL)/spare_trial.log; exit 1; }
+	@grep -h '^spare_trial:' $(TRIAL)/spare_trial.log
+	python3 scripts/def_splice_nets.py $(TRIAL_BASE)/final.def $(TRIAL)/spare_trial_scratch.def $(TRIAL)/spare_trial_nets.txt $@
+	$(TRIAL_ENV) $(PNR_RUN) eco/scan_end_final.tcl > $(TRIAL)/final.log 2>&1 || { tail -20 $(TRIAL)/final.log; exit 1; }
+	$(call extract_in,$(TRIAL),final)
+	$(call report_in,$(TRIAL),,$(TRIAL_ENV))
+
+$(eval $(call gds_in,$(TRIAL)))
+
+spare-trial-layers: $(TRIAL_BASE)/final.gds $(TRIAL)/final.gds
+	$(PYTHON_EXE) scripts/gds_xor.py $(TRIAL_BASE)/final.gds $(TRIAL)/final.gds --may-change $(METAL_LAYERS) \
+	  --report $(TRIAL)/reports/gds_xor.rpt
+
+spare-trial-equiv: $(TRIAL)/final.def
+	$(MAKE) equiv NETLIST=$(TRIAL)/final.v CHECKS=$(TRIAL)/checks
