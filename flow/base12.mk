@@ -8,6 +8,7 @@ BASE_12 := build/$(DESIGN)_12
 ENV_12 = FLOW_BUILD=$(BASE_12) FLOW_SDC=$(SDC_FUNC) FLOW_HOOKS=$(PNR_HOOKS) FLOW_HOLD_HOOK=$(PNR_HOLD_HOOK) FLOW_STEPPING=1.2
 STEPPING_SCRIPTS := flow/settings_12.tcl flow/free_sites.tcl flow/spares.tcl flow/ties.tcl
 MODE_SCRIPTS := flow/test_modes.tcl flow/report_modes.tcl $(PNR_HOLD_HOOK)
+SKEW_SCRIPTS := flow/clock_skew.tcl flow/clock_skew_fast.tcl flow/settings_12.tcl
 
 .PHONY: place-12 cts-12 route-12 repair-12 final-12 gds-12
 place-12: $(BASE_12)/place.def
@@ -24,10 +25,10 @@ $(BASE_12)/cts.stamp: $(BASE_12)/place.def FORCE
 	$(call stamp,$(BASE_12)/place.def $(CTS_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_12))
 
 $(BASE_12)/route.stamp: $(BASE_12)/cts.def FORCE
-	$(call stamp,$(BASE_12)/cts.def $(ROUTE_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_12))
+	$(call stamp,$(BASE_12)/cts.def $(ROUTE_SCRIPTS) $(SKEW_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_12))
 
 $(BASE_12)/repair.stamp: $(BASE_12)/route.def FORCE
-	$(call stamp,$(BASE_12)/route.def $(REPAIR_SCRIPTS) $(MODE_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_12))
+	$(call stamp,$(BASE_12)/route.def $(REPAIR_SCRIPTS) $(MODE_SCRIPTS) $(SKEW_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_12))
 
 $(BASE_12)/final.stamp: $(BASE_12)/repair.def FORCE
 	$(call stamp,$(BASE_12)/repair.def $(FINAL_SCRIPTS) $(MODE_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_12))

@@ -36,6 +36,10 @@ remove_fillers
 set before [cell_state $block]
 global_route -start_incremental
 source [file join $flow_dir clock_skew.tcl]
+if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.2"} {
+  source [file join $flow_dir settings_12.tcl]
+  source [file join $flow_dir clock_skew_fast.tcl]
+}
 # The functional constraints hold the scan and test enables by case
 # analysis, and the timer then reads no slew on their trees, which sign-off
 # reads (21 scan-enable pins over the limit, up to 1.64 ns). Their limits are

@@ -25,6 +25,18 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# SKEW ON GLOBAL ROUTES
+# In the next stepping the tree is evened out here as well, on the global
+# routes, which go round the SRAMs as the detailed routes will. Base 1.2's
+# tree read 195.5 ps of skew at slow once routed, and the resizes that the
+# routed repair then needed changed enough tree wires to leave 157 ps at fast.
+if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.2"} {
+  source [file join $flow_dir settings_12.tcl]
+  estimate_parasitics -global_routing
+  source [file join $flow_dir clock_skew.tcl]
+  source [file join $flow_dir clock_skew_fast.tcl]
+}
 detailed_placement
 global_route -end_incremental
 

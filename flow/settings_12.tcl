@@ -48,3 +48,7 @@ set tie_bucket 12.0               ;# um, buckets of the neighbour search
 # reset tree, not tied, and which is no spare and no synchronizer stage.
 # Chain c takes the nearest such register to scan_out[c] that no other
 # chain has taken, the chains in turn from 0.
+
+# SKEW AT THE FAST CORNER
+set clock_skew_target_fast 0.125  ;# ns, a gate group's skew that the routed repair aims at, fast corner
+set clock_skew_guard 0.135        ;# ns, slow-corner skew that a fast-corner step may not pass
