@@ -2,48 +2,83 @@
 import argparse
 import fnmatch
 import json
+import os
+import queue
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
+import threading
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = 'ppc_rx'
-CONFIG = f'signoff/{DESIGN}.toml'
-COLD = f'build/{DESIGN}_cold'
-BASE_11 = f'build/{DESIGN}_11'
-COLD_11 = f'build/{DESIGN}_cold_11'
-FLOW_STAGES = ['synth', 'floorplan', 'place', 'cts', 'route', 'repair', 'final']
-LAYOUT_STAGES = ['place', 'cts', 'route', 'repair', 'final']
-THREADS = 4
+CONFIG = f'signoff/{DESIGN}_12.toml'
+BASE = f'build/{DESIGN}_12'
+COLD = f'build/{DESIGN}_cold_12'
 ACCEPTED = {'PASS', 'OPEN', 'PARTIAL'}
+
+# The layout runs from synthesis to the cold ECO's mode reports form the
+# longest chain, so they take 8 threads and every other run takes 4. Every
+# make call on the chain must pass the same count: the stamps hold the
+# command line, and a different count would rebuild the stages before it.
+CHAIN_THREADS = 8
+THREADS = 4
+FAULT_JOBS = 3
 
 
 class Failure(Exception):
     pass
 
 
+# PROCESSES
+# Each command runs in a session of its own, so that a stopped CI can end
+# exactly the process groups that it started.
+running = set()
+running_lock = threading.Lock()
+
+
 def run(command, log):
-    print('$ ' + ' '.join(str(word) for word in command), flush=True)
+    words = [str(word) for word in command]
     with open(log, 'a') as record:
-        record.write('$ ' + ' '.join(str(word) for word in command) + '\n')
-        process = subprocess.Popen([str(word) for word in command], cwd=ROOT, stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True, errors='replace')
-        for line in process.stdout:
-            sys.stdout.write(line)
-            record.write(line)
-        status = process.wait()
+        record.write('$ ' + ' '.join(words) + '\n')
+        record.flush()
+        process = subprocess.Popen(words, cwd=ROOT, stdin=subprocess.DEVNULL, stdout=record,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        with running_lock:
+            running.add(process)
+        try:
+            status = process.wait()
+        finally:
+            with running_lock:
+                running.discard(process)
         record.write(f'exit {status}\n')
-    sys.stdout.flush()
     return status
+
+
+def stop_running():
+    with running_lock:
+        for process in running:
+            try:
+                os.killpg(process.pid, signal.SIGTERM)
+            except ProcessLookupError:
+                pass
 
 
 def require(path):
     if not (ROOT / path).exists():
         raise Failure(f'{path} does not exist')
+
+
+def command(*words):
+    def action(log):
+        status = run(words, log)
+        if status != 0:
+            raise Failure(f'exit {status}')
+    return action
 
 
 # SIGN-OFF REPORTS
@@ -70,7 +105,7 @@ def listed(rows, *parts):
     return any(fnmatch.fnmatchcase(key, row) for row in rows)
 
 
-def judge_report(out, verdicts, prefix=''):
+def judge_report(out, verdicts, log, prefix=''):
     report = ROOT / out / 'report.json'
     if not report.exists():
         raise Failure(f'no report in {out}')
@@ -88,139 +123,130 @@ def judge_report(out, verdicts, prefix=''):
             continue
         unlisted.append(f'{check} ({", ".join(items) or result.get("status")})')
     verdict = data.get('verdict')
-    print(f'ci: verdict {verdict}; failed checks not pending: {", ".join(unlisted) or "none"}')
+    with open(log, 'a') as record:
+        record.write(f'ci: verdict {verdict}; failed checks not pending: {", ".join(unlisted) or "none"}\n')
     if verdict not in verdicts:
         raise Failure(f'verdict {verdict}, where {", ".join(sorted(verdicts))} would pass')
     if unlisted:
         raise Failure(f'failed and not pending: {", ".join(unlisted)}')
 
 
-# STEPS
-class Pipeline:
-    def __init__(self, build, checks):
-        self.build = build
-        self.checks = checks
-        self.logs = ROOT / checks / 'ci'
-        shutil.rmtree(self.logs, ignore_errors=True)
-        self.logs.mkdir(parents=True)
-        self.results = []
-        self.stages = [stage for stage in FLOW_STAGES if re.search(rf'^{stage}:', (ROOT / 'Makefile').read_text(), re.M)]
-        layout = [stage for stage in self.stages if stage in LAYOUT_STAGES]
-        self.layout_stage = layout[-1] if layout else None
+# SCHEDULER
+class Step:
+    def __init__(self, name, action, needs=(), cores=1, inputs=()):
+        self.name = name
+        self.action = action
+        self.needs = list(needs)
+        self.cores = cores
+        self.inputs = list(inputs)
+        self.passed = None
+        self.note = ''
+        self.start = None
+        self.seconds = 0.0
 
-    def step(self, name, action):
-        print(f'\n==== {name}', flush=True)
-        log = self.logs / (re.sub(r'\W+', '_', name) + '.log')
-        start = time.monotonic()
+
+class Graph:
+    def __init__(self, logs, cores):
+        self.logs = logs
+        self.cores = cores
+        self.steps = []
+        self.clock = time.monotonic()
+
+    def add(self, name, action, needs=(), cores=1, inputs=()):
+        known = {step.name for step in self.steps}
+        for need in needs:
+            if need not in known:
+                raise ValueError(f'step {name} needs {need}, which is not defined before it')
+        self.steps.append(Step(name, action, needs, cores, inputs))
+
+    def log(self, step):
+        return self.logs / (re.sub(r'\W+', '_', step.name).strip('_') + '.log')
+
+    def now(self):
+        return time.monotonic() - self.clock
+
+    def say(self, text):
+        print(f'[{self.now():6.0f} s] {text}', flush=True)
+
+    def work(self, step, events):
+        started = time.monotonic()
         try:
-            action(log)
+            for path in step.inputs:
+                require(path)
+            step.action(self.log(step))
             passed, note = True, ''
         except Failure as failure:
             passed, note = False, str(failure)
         except OSError as error:
             passed, note = False, f'could not run: {error}'
-        seconds = time.monotonic() - start
-        print(f'==== {name}: {"PASS" if passed else "FAIL"} {note}', flush=True)
-        self.results.append((name, passed, seconds, note))
+        except Exception as error:
+            passed, note = False, f'{type(error).__name__}: {error}'
+        events.put((step, passed, note, time.monotonic() - started))
 
-    def command(self, *command):
-        def action(log):
-            status = run(command, log)
-            if status != 0:
-                raise Failure(f'exit {status}')
-        return action
+    def finish(self, step, passed, note, seconds):
+        step.passed, step.note, step.seconds = passed, note, seconds
+        self.say(f'{"PASS" if passed else "FAIL"}  {step.name} ({seconds:.0f} s){"  " + note if note else ""}')
+        if not passed and step.start is not None:
+            lines = self.log(step).read_text(errors='replace').splitlines() if self.log(step).exists() else []
+            for line in lines[-12:]:
+                print(f'          | {line}', flush=True)
 
-    def make(self, *words):
-        return self.command('make', f'BUILD={self.build}', f'CHECKS={self.checks}', *words)
-
-    @property
-    def layout_netlist(self):
-        if self.layout_stage is None:
-            raise Failure('the Makefile has no layout stage')
-        written = f'{self.build}/{self.layout_stage}.v'
-        return written if (ROOT / written).exists() else f'{self.checks}/{self.layout_stage}.v'
-
-    @property
-    def placed_def(self):
-        return f'{self.build}/place.def'
-
-    def cases(self, log):
-        with tempfile.TemporaryDirectory() as folder:
-            status = run(['python3', 'model/gen_cases.py', '--out', folder], log)
-            if status != 0:
-                raise Failure(f'exit {status}')
-            differences = compare_trees(Path(folder), ROOT / 'tests' / 'cases')
-        for difference in differences[:20]:
-            print(f'ci: {difference}')
-        if differences:
-            raise Failure(f'{len(differences)} files differ from tests/cases')
-
-    def signoff_function(self, log):
-        out = f'{self.checks}/signoff/function'
-        shutil.rmtree(ROOT / out, ignore_errors=True)
-        run(['signoff', 'run', CONFIG, '--only', 'lock,design,bench,mutants,coverage', '-j', THREADS,
-             '--out', out], log)
-        judge_report(out, ACCEPTED)
-
-    def signoff_early(self, log):
-        require(self.placed_def)
-        out = f'{self.checks}/signoff/early'
-        shutil.rmtree(ROOT / out, ignore_errors=True)
-        run(['signoff', 'run', CONFIG, '--early', self.placed_def, '-j', THREADS, '--out', out], log)
-        judge_report(out, {'PARTIAL'}, prefix='early/')
-
-    def flow(self, log):
-        if not self.stages:
-            raise Failure('the Makefile has no flow stage')
-        self.make(*self.stages, f'PNR_THREADS={THREADS}')(log)
-
-    def equiv(self, log):
-        netlist = self.layout_netlist
-        self.make('equiv', f'NETLIST={netlist}', f'EQUIV_THREADS={THREADS}')(log)
-
-    # The cold revision is the ECO on the base's routed database, through its
-    # own detailed routing.
-    def eco(self, log):
-        self.make('eco', f'PNR_THREADS={THREADS}')(log)
-
-    def cold_equiv(self, log):
-        require(f'{COLD}/final.v')
-        self.command('make', f'BUILD={self.build}', f'CHECKS={COLD}/checks', 'equiv', f'NETLIST={COLD}/final.v',
-                     f'EQUIV_THREADS={THREADS}')(log)
-
-    def in_revision(self, folder, *words):
-        return self.command('make', f'BUILD={self.build}', f'CHECKS={folder}/checks', *words)
-
-    def floorplan(self, log):
-        require(self.placed_def)
-        self.command('python3', 'scripts/check_floorplan.py', self.placed_def)(log)
-
-    # One SRAM is turned upside down, which the check must refuse.
-    def floorplan_broken(self, log):
-        require(self.placed_def)
-        text = (ROOT / self.placed_def).read_text()
-        pattern = re.compile(r'(^\s*-\s+\S+\s+RM_IHPSG13_\S+[^;]*?\(\s*-?\d+\s+-?\d+\s*\)\s*)(N|FS)\b', re.M)
-        broken, count = pattern.subn(lambda match: match.group(1) + {'N': 'S', 'FS': 'FN'}[match.group(2)], text, 1)
-        if count != 1:
-            raise Failure(f'no placed SRAM found in {self.placed_def}')
-        copy = ROOT / self.checks / 'ci' / 'place_broken.def'
-        copy.write_text(broken)
-        status = run(['python3', 'scripts/check_floorplan.py', copy.relative_to(ROOT)], log)
-        misses = [line for line in log.read_text().splitlines() if line.startswith('MISS')]
-        if status == 0:
-            raise Failure('the check passed a DEF with an SRAM turned upside down')
-        if not misses or any(line.startswith('MISS  read') for line in misses):
-            raise Failure('the check did not read the broken copy through')
+    # Steps start in the order in which they were added, as soon as their
+    # prerequisites have passed and their cores are free. A later step may
+    # start ahead of a waiting one if it fits in the cores that are left.
+    def run(self):
+        waiting = list(self.steps)
+        events = queue.Queue()
+        active = 0
+        free = self.cores
+        done = {}
+        while waiting or active:
+            changed = True
+            while changed:
+                changed = False
+                for step in list(waiting):
+                    failed = [need for need in step.needs if need in done and not done[need]]
+                    if failed:
+                        waiting.remove(step)
+                        self.finish(step, False, f'not run, since {failed[0]} failed', 0.0)
+                        done[step.name] = False
+                        changed = True
+            for step in list(waiting):
+                cores = min(step.cores, self.cores)
+                if all(done.get(need) for need in step.needs) and cores <= free:
+                    waiting.remove(step)
+                    free -= cores
+                    active += 1
+                    step.start = self.now()
+                    self.log(step).unlink(missing_ok=True)
+                    self.say(f'start {step.name} ({cores} {"core" if cores == 1 else "cores"}, {free} free)')
+                    threading.Thread(target=self.work, args=(step, events), daemon=True).start()
+            if not active:
+                break
+            step, passed, note, seconds = events.get()
+            active -= 1
+            free += min(step.cores, self.cores)
+            done[step.name] = passed
+            self.finish(step, passed, note, seconds)
+        for step in waiting:
+            self.finish(step, False, 'not run', 0.0)
 
     def summary(self):
-        print('\n==== summary')
-        for name, passed, seconds, note in self.results:
-            print(f'{"PASS" if passed else "FAIL"}  {name:28} {seconds:7.0f} s  {note}')
-        failed = sum(not passed for _, passed, _, _ in self.results)
-        print(f'ci: {len(self.results) - failed} passed, {failed} failed')
+        wall = self.now()
+        lines = ['', '==== summary']
+        for step in self.steps:
+            start = f'from {step.start:5.0f} s' if step.start is not None else 'not started'
+            lines.append(f'{"PASS" if step.passed else "FAIL"}  {step.name:36} {step.seconds:6.0f} s  {start}  '
+                         f'{step.note}'.rstrip())
+        failed = sum(not step.passed for step in self.steps)
+        lines.append(f'wall {wall:.0f} s ({wall / 60:.1f} min) on {self.cores} cores')
+        lines.append(f'ci: {len(self.steps) - failed} passed, {failed} failed')
+        print('\n'.join(lines), flush=True)
+        (self.logs / 'summary.log').write_text('\n'.join(lines[2:]) + '\n')
         return 1 if failed else 0
 
 
+# CHECKS OF THE PROJECT'S OWN
 def compare_trees(made, kept):
     made_files = {path.relative_to(made) for path in made.rglob('*') if path.is_file()}
     kept_files = {path.relative_to(kept) for path in kept.rglob('*') if path.is_file()}
@@ -231,55 +257,146 @@ def compare_trees(made, kept):
     return differences
 
 
-def main():
-    parser = argparse.ArgumentParser(description=f'Continuous integration of {DESIGN}.')
-    parser.add_argument('--build', default=f'build/{DESIGN}')
-    parser.add_argument('--checks', default=None, help='folder of the checks and logs (default BUILD/checks)')
-    args = parser.parse_args()
-    ci = Pipeline(args.build, args.checks or f'{args.build}/checks')
+def cases(log):
+    with tempfile.TemporaryDirectory() as folder:
+        status = run(['python3', 'model/gen_cases.py', '--out', folder], log)
+        if status != 0:
+            raise Failure(f'exit {status}')
+        differences = compare_trees(Path(folder), ROOT / 'tests' / 'cases')
+    with open(log, 'a') as record:
+        for difference in differences[:20]:
+            record.write(f'ci: {difference}\n')
+    if differences:
+        raise Failure(f'{len(differences)} files differ from tests/cases')
 
-    ci.step('model tests', ci.command('python3', '-m', 'pytest', '-p', 'no:cacheprovider', 'model/test_model.py'))
-    ci.step('algorithm check', ci.command('python3', 'model/check_algorithm.py'))
-    ci.step('test cases', ci.cases)
-    ci.step('sign-off function', ci.signoff_function)
-    ci.step(f'flow to {ci.stages[-1] if ci.stages else "nothing"}', ci.flow)
-    ci.step('layout gate', ci.command('python3', 'scripts/layout_gate.py', '--build', args.build))
-    ci.step('hold-buffer share', ci.command('python3', 'scripts/check_hold_share.py', f'{args.build}/final.def'))
-    ci.step('sign-off early', ci.signoff_early)
-    ci.step('equivalence', ci.equiv)
-    ci.step('cold ECO', ci.eco)
-    ci.step('cold layout gate', ci.command('python3', 'scripts/layout_gate.py', '--build', COLD, '--routed', 'final',
-                                           '--prefix', 'cold/'))
-    ci.step('cold touched cells', ci.make('eco-touched'))
-    ci.step('cold hold-buffer share', ci.command('python3', 'scripts/check_hold_share.py', f'{COLD}/final.def'))
-    ci.step('cold equivalence', ci.cold_equiv)
-    ci.step('metal ECO', ci.make('metal-eco-gds', 'gds', f'PNR_THREADS={THREADS}'))
-    ci.step('metal ECO layers', ci.make('metal-eco-layers'))
-    ci.step('layer comparison self-test', ci.make('test-gds-xor'))
-    ci.step('metal ECO layout gate', ci.command('python3', 'scripts/layout_gate.py', '--build', BASE_11,
-                                                '--routed', 'scan_end', '--prefix', 'base11/'))
-    ci.step('metal ECO scan links', ci.make('metal-eco-links', f'PNR_THREADS={THREADS}'))
-    ci.step('metal ECO equivalence', ci.in_revision(BASE_11, 'equiv', f'NETLIST={BASE_11}/final.v',
-                                                     f'EQUIV_THREADS={THREADS}'))
-    ci.step('cold 1.1 ECO', ci.make('eco-11', f'PNR_THREADS={THREADS}'))
-    ci.step('cold 1.1 layout gate', ci.command('python3', 'scripts/layout_gate.py', '--build', COLD_11, '--routed',
-                                               'final', '--prefix', 'cold11/'))
-    ci.step('cold 1.1 touched cells', ci.make('eco-touched', f'ECO_BASE_DEF={BASE_11}/final.def',
-                                              f'ECO_DEF={COLD_11}/final.def'))
-    ci.step('cold 1.1 hold-buffer share', ci.command('python3', 'scripts/check_hold_share.py', f'{COLD_11}/final.def'))
-    ci.step('cold 1.1 equivalence', ci.in_revision(COLD_11, 'equiv', f'NETLIST={COLD_11}/final.v',
-                                                    f'EQUIV_THREADS={THREADS}'))
-    ci.step('floorplan check', ci.floorplan)
-    ci.step('floorplan check self-test', ci.floorplan_broken)
-    ci.step('scan shift', lambda log: ci.make('scan', f'SCAN_NETLIST={ci.layout_netlist}')(log))
-    for folder in (BASE_11, COLD_11):
-        name = Path(folder).name
-        ci.step(f'scan shift {name}', ci.in_revision(folder, 'scan', f'SCAN_NETLIST={folder}/final.v'))
-        ci.step(f'reset X check {name}', ci.in_revision(folder, 'xcheck', f'XCHECK_NETLIST={folder}/final.v'))
-    ci.step('scan view self-test', ci.make('test-scan-view'))
-    ci.step('clock wire comparison self-test', ci.make('test-clock-wires'))
-    return ci.summary()
+
+def signoff_run(config, out, verdicts, options, prefix=''):
+    def action(log):
+        shutil.rmtree(ROOT / out, ignore_errors=True)
+        run(['signoff', 'run', config, *options, '-j', THREADS, '--out', out], log)
+        judge_report(out, verdicts, log, prefix)
+    return action
+
+
+# One SRAM of the final DEF is turned upside down, which the check must refuse.
+def sram_turned(final_def, copy):
+    def action(log):
+        text = (ROOT / final_def).read_text()
+        pattern = re.compile(r'(^\s*-\s+\S+\s+RM_IHPSG13_\S+[^;]*?\(\s*-?\d+\s+-?\d+\s*\)\s*)(N|FS)\b', re.M)
+        broken, count = pattern.subn(lambda match: match.group(1) + {'N': 'S', 'FS': 'FN'}[match.group(2)], text, 1)
+        if count != 1:
+            raise Failure(f'no placed SRAM found in {final_def}')
+        (ROOT / copy).write_text(broken)
+        try:
+            status = run(['python3', 'scripts/check_floorplan.py', copy, '--stepping', '1.2'], log)
+        finally:
+            (ROOT / copy).unlink(missing_ok=True)
+        misses = [line for line in log.read_text().splitlines() if line.startswith('MISS')]
+        if status == 0:
+            raise Failure('the check passed a DEF with an SRAM turned upside down')
+        if not any(line.startswith('MISS  sram orientation') for line in misses):
+            raise Failure('the check did not report the turned SRAM')
+    return action
+
+
+def main():
+    parser = argparse.ArgumentParser(description=f'Continuous integration of {DESIGN}, release 1.2.')
+    parser.add_argument('--build', default=f'build/{DESIGN}', help="base 1.0's folder, which holds the floorplan")
+    parser.add_argument('--checks', default=None, help='folder of the logs and sign-off runs (default BUILD/checks)')
+    parser.add_argument('--cores', type=int, default=len(os.sched_getaffinity(0)),
+                        help='cores that the steps may take together (default: those this process may run on)')
+    args = parser.parse_args()
+    checks = args.checks or f'{args.build}/checks'
+    logs = ROOT / checks / 'ci'
+    shutil.rmtree(logs, ignore_errors=True)
+    logs.mkdir(parents=True)
+    graph = Graph(logs, max(args.cores, 1))
+
+    def make(*words):
+        return command('make', '--no-print-directory', f'BUILD={args.build}', *words)
+
+    def chain(*targets):
+        return make(*targets, f'PNR_THREADS={CHAIN_THREADS}')
+
+    def in_revision(folder, *words):
+        return make(f'CHECKS={folder}/checks', *words)
+
+    # LAYOUT CHAIN
+    graph.add('synthesis and floorplan', chain('floorplan'), cores=CHAIN_THREADS)
+    graph.add('base 1.2 placement', chain('place-12'), ['synthesis and floorplan'], CHAIN_THREADS)
+    graph.add('base 1.2 layout', chain('final-12'), ['base 1.2 placement'], CHAIN_THREADS)
+    graph.add('cold 1.2 ECO', chain('eco-12'), ['base 1.2 layout'], CHAIN_THREADS)
+    graph.add('cold 1.2 mode reports', chain('eco-12-modes'), ['cold 1.2 ECO'], CHAIN_THREADS)
+
+    # SIGN-OFF COMMAND
+    graph.add('sign-off function', signoff_run(CONFIG, f'{checks}/signoff/function', ACCEPTED,
+                                               ['--only', 'lock,design,bench,mutants,coverage']), cores=THREADS)
+    graph.add('sign-off early', signoff_run(CONFIG, f'{checks}/signoff/early', {'PARTIAL'},
+                                            ['--early', f'{BASE}/place.def'], 'early/'),
+              ['base 1.2 placement'], THREADS, [f'{BASE}/place.def'])
+
+    # BASE 1.2
+    final = ['base 1.2 layout']
+    graph.add('base 1.2 equivalence', in_revision(BASE, 'equiv', f'NETLIST={BASE}/final.v', f'EQUIV_THREADS={THREADS}'),
+              final, THREADS, [f'{BASE}/final.v'])
+    graph.add('base 1.2 scan shift', in_revision(BASE, 'scan', f'SCAN_NETLIST={BASE}/final.v', f'SCAN_THREADS={THREADS}'),
+              final, THREADS, [f'{BASE}/final.v'])
+    graph.add('base 1.2 layout gate', command('python3', 'scripts/layout_gate.py', '--build', BASE,
+                                              '--modes', 'shift,capture', '--prefix', 'base12/'), final)
+    graph.add('base 1.2 hold-buffer share', command('python3', 'scripts/check_hold_share.py', f'{BASE}/final.def'),
+              final, inputs=[f'{BASE}/final.def'])
+    graph.add('base 1.2 floorplan check', command('python3', 'scripts/check_floorplan.py', f'{BASE}/final.def',
+                                                  '--stepping', '1.2', '--spef', f'{BASE}/final_slow.spef'),
+              final, inputs=[f'{BASE}/final.def', f'{BASE}/final_slow.spef'])
+    graph.add('base 1.2 reset X check', in_revision(BASE, 'xcheck', f'XCHECK_NETLIST={BASE}/final.v'),
+              final, inputs=[f'{BASE}/final.v'])
+
+    # COLD 1.2
+    cold = ['cold 1.2 ECO']
+    graph.add('cold 1.2 equivalence', in_revision(COLD, 'equiv', f'NETLIST={COLD}/final.v', f'EQUIV_THREADS={THREADS}'),
+              cold, THREADS, [f'{COLD}/final.v'])
+    graph.add('cold 1.2 scan shift', in_revision(COLD, 'scan', f'SCAN_NETLIST={COLD}/final.v', f'SCAN_THREADS={THREADS}'),
+              cold, THREADS, [f'{COLD}/final.v'])
+    graph.add('cold 1.2 layout gate', command('python3', 'scripts/layout_gate.py', '--build', COLD, '--routed', 'final',
+                                              '--modes', 'shift,capture', '--prefix', 'cold12/'),
+              ['cold 1.2 mode reports'])
+    graph.add('cold 1.2 touched cells', make('eco-touched', f'ECO_BASE_DEF={BASE}/final.def', f'ECO_DEF={COLD}/final.def'),
+              cold, inputs=[f'{BASE}/final.def', f'{COLD}/final.def'])
+    graph.add('cold 1.2 hold-buffer share', command('python3', 'scripts/check_hold_share.py', f'{COLD}/final.def'),
+              cold, inputs=[f'{COLD}/final.def'])
+    graph.add('cold 1.2 floorplan check', command('python3', 'scripts/check_floorplan.py', f'{COLD}/final.def',
+                                                  '--stepping', '1.2', '--spef', f'{COLD}/final_slow.spef'),
+              cold, inputs=[f'{COLD}/final.def', f'{COLD}/final_slow.spef'])
+    graph.add('cold 1.2 reset X check', in_revision(COLD, 'xcheck', f'XCHECK_NETLIST={COLD}/final.v'),
+              cold, inputs=[f'{COLD}/final.v'])
+
+    # SELF-TESTS OF THE OWN CHECKS
+    graph.add('scan view self-test', make('test-scan-view', f'SCAN_FAULT_NETLIST={BASE}/final.v'),
+              final, FAULT_JOBS, [f'{BASE}/final.v'])
+    graph.add('clock wire comparison self-test', make('test-clock-wires', f'ECO_BASE_DEF={BASE}/final.def'),
+              final, FAULT_JOBS, [f'{BASE}/final.def'])
+    graph.add('touched cells self-test', make('test-eco-touched', f'ECO_BASE_DEF={BASE}/final.def'),
+              final, FAULT_JOBS, [f'{BASE}/final.def'])
+    graph.add('floorplan check self-test', sram_turned(f'{BASE}/final.def', f'{checks}/ci/final_turned.def'),
+              final, inputs=[f'{BASE}/final.def'])
+    graph.add('floorplan check faults', make('test-floorplan', f'FLOORPLAN_DEF={BASE}/final.def'),
+              final, FAULT_JOBS, [f'{BASE}/final.def'])
+    graph.add('layer comparison self-test', make('test-gds-xor'))
+
+    # MODEL
+    graph.add('model tests', command('python3', '-m', 'pytest', '-p', 'no:cacheprovider', 'model/test_model.py'))
+    graph.add('algorithm check', command('python3', 'model/check_algorithm.py'))
+    graph.add('test cases', cases)
+
+    print(f'ci: {len(graph.steps)} steps on {graph.cores} cores, logs in {checks}/ci', flush=True)
+    try:
+        graph.run()
+    except KeyboardInterrupt:
+        stop_running()
+        raise
+    return graph.summary()
 
 
 if __name__ == '__main__':
+    signal.signal(signal.SIGTERM, lambda number, frame: (stop_running(), sys.exit(143)))
     sys.exit(main())

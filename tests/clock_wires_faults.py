@@ -39,9 +39,11 @@ def line_name(line):
 def cases(lines, spans, work):
     trunk = spans[TRUNK]
     header = lines[trunk[0]]
-    dropped = header.replace(' ( clkbuf_1_0__f_core_clk A )', '')
+    # The first buffer that the trunk feeds, whatever name the tree builder gave it.
+    load = next((part.split()[0] for part in header.split('( ')[1:] if part.split()[1:2] == ['A']), None)
+    dropped = header.replace(f' ( {load} A )', '') if load else header
     if dropped == header:
-        sys.exit(f'clock_wires_faults: {TRUNK} does not feed clkbuf_1_0__f_core_clk')
+        sys.exit(f'clock_wires_faults: {TRUNK} feeds no buffer input on its first line')
     segment = next(index for index in range(*trunk) if lines[index].strip().startswith('NEW Metal5 ('))
     x = lines[segment].split('(')[1].split()[0]
     moved = lines[segment].replace(f'( {x} ', f'( {int(x) + 480} ', 1)
