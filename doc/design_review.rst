@@ -122,3 +122,121 @@ second, and R20 and R21 from the reference model's algorithm check. The fix colu
      - serious
      - The DFE runs in the training blocks with the probe as its decisions, so its line, taps and PLL are primed when tracking starts.
      - model algorithm check; bench run ``acquire``
+
+Next stepping
+-------------
+
+The next-stepping job (release 1.2) was reviewed before work began, by one
+reviewer with the requirements, the job and the project as released in 1.1
+(NS1 to NS5). Release 1.1's own review left four findings (V1 to V4). Faults
+that we found while building the new stages are F1 to F11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - NS1
+     - The stitch, placement and repair scripts are hashed into base 1.0's stage stamps. Edited in place, they would rebuild base 1.0 differently, the metal-only ECO would stop because chain 0 already ends on a reset register, and base 1.2's frozen start would never be written.
+     - serious
+     - The new steps run only with ``FLOW_STEPPING=1.2`` and build in ``build/ppc_rx_12`` (``flow/base12.mk``). Base 1.2's ``[frozen]`` check starts from base 1.0's final DEF, which ``make signoff`` builds in the same checkout.
+     - ``make releases`` on a clean checkout, four DEFs byte-identical (R23); base 1.2's frozen check (R22)
+   * - NS2
+     - A tie cell has no timing arc, so the library's defaults of 8 loads and 0.3 pF bind it. Above 8 loads sign-off's fanout check fails and repair buffers the constant net, which rebuilds the net that sign-off found at 1.40 ns.
+     - serious
+     - At most 8 loads within 40 um of each tie, under 0.27 pF. Tie cells are FIRM and their nets ``dont_touch``.
+     - floorplan check, seen to fail on a ninth load (``make test-floorplan``); sign-off's electrical items at both grades (R22)
+   * - NS3
+     - The stitcher stops on a scan flop whose clock reaches no port, and the chain view refuses a scan flop in no chain, so a spare flop with its inputs tied stops the flow or breaks the shift.
+     - serious
+     - Spare flops take ``core_clk`` from the tree and ``scan_en`` on SCE and join the chains, so neither the stitcher nor the view needs an exception.
+     - scan shift simulation from the chain view on both 1.2 layout netlists (R22)
+   * - NS4
+     - The frozen ``logic`` check allows sizes and buffers and the touched-cell count is one total, so a resized spare or a buffered tie net passes both.
+     - serious
+     - The touched-cell check fails on any spare or tie cell added, removed, resized or moved, and on any tie net whose pins change.
+     - touched-cell check on cold 1.2 (R20, R22), seen to fail on five faults (``make test-eco-touched``)
+   * - NS5
+     - Hold repair in the test modes reads ``reg_rdata`` at -0.006 ns where sign-off reads +0.098 ns, and would add delay cells for a miss that sign-off does not see.
+     - minor
+     - The output ports whose hold budget has a reference pin get the reference pin's unshared spread added to their budget in the flow's session, for the repair and the report alike.
+     - test-mode hold in sign-off (R22); one test-mode hold cell on base 1.2 (R19)
+   * - V1
+     - CI takes 81 minutes on a fresh clone.
+     - minor
+     - CI covers release 1.2 alone and runs its steps side by side as a graph.
+     - CI on a fresh clone (R24)
+   * - V2
+     - The flow's repair and CI's layout gate do not time the test modes, which are first seen at sign-off.
+     - serious
+     - Base 1.2's routed repair and final reports take shift and capture at both corners, and the gate reads them (``--modes``).
+     - layout gate on both 1.2 revisions, seen to fail on a negative mode slack and a missing report
+   * - V3
+     - The README says the two timers agree within 2 ps (runs R13, R17) while the release run R18 reads 3 ps.
+     - minor
+     - Each figure in the README names the run it comes from.
+     - README
+   * - V4
+     - Chain 3 of release 1.1 ends on a DFE feedback tap, a data register.
+     - minor
+     - The stitcher ends every chain on a one-bit control register with a reset, nearest its ``scan_out`` pin.
+     - chain view and four-state check on both 1.2 layout netlists (R22)
+   * - F1
+     - Spares placed after legalization spread over 200 um in the dense rows between the south SRAM columns, and their tie cells found no free site within reach.
+     - serious
+     - Spares go in after global placement on sites free of fixed cells, with their own tie cells, and the legalizer makes room.
+     - floorplan check (reach, mix) on both 1.2 revisions
+   * - F2
+     - Tie loads grouped along two-row bands gave 4,439 tie cells, most with two to four loads.
+     - minor
+     - Hilbert-ordered seeds that take their nearest free loads (3,050 tie cells, 1,768 with 8 loads).
+     - place log and floorplan check (R19)
+   * - F3
+     - A spare gate made ``dont_touch`` before its pins were connected, or while its tie was replaced, stopped the flow (ODB-0369, ODB-0370).
+     - minor
+     - ``dont_touch`` is set once the gate is connected and lifted while the tie step changes its pins.
+     - base 1.2's place stage
+   * - F4
+     - A test mode read as a mode of its own gets a timing scene without parasitics, and hold read -0.49 ns there.
+     - serious
+     - The test modes are read in turn into the session's own corners, and func is read again after them.
+     - flow against sign-off on base 1.0 and 1.1, within 3 ps (plan, Test modes in the flow)
+   * - F5
+     - With the budgets corrected, the layout tool's hold repair still padded every ``reg_rdata`` port at +0.10 ns (64 cells in shift on base 1.0).
+     - serious
+     - The tool's hook keeps the test-mode repair to ends under the 0.05 ns margin (tools/hooks_hold.tcl).
+     - base 1.2's repair log: one test-mode cell (R19)
+   * - F6
+     - Removing one spare cluster leaves every row site within reach of the others, so the reach item alone misses it.
+     - minor
+     - Clusters must be numbered without a gap. Removing the highest-numbered cluster still passes, and this stays open.
+     - ``make test-floorplan`` (a middle cluster removed)
+   * - F7
+     - The stage stamps hold the thread count, so a cold ECO started at 4 threads rebuilt base 1.2 under a running sign-off.
+     - minor
+     - Every run of the development build and of ``make signoff`` uses the default of 8 threads. The rebuild was stopped and its stamp restored.
+     - none; the thread count in the stamps stands
+   * - F8
+     - The spare trial's equivalence target rebuilt the trial, and two make runs that reached one stamp at once raced on it.
+     - minor
+     - ``make equiv`` on the trial's netlist rebuilds nothing, and the trial's steps run one after another.
+     - R21
+   * - F9
+     - Each shared tie cell was named like its own net (``tie_high_1``), which stops the netlist reader that sign-off uses; the layout gate failed on 3,050 of them.
+     - serious
+     - The tie nets are named ``tie_high_<n>_net`` and ``tie_low_<n>_net``.
+     - layout gate on both 1.2 revisions (R19, R22)
+   * - F10
+     - A spare cluster at the mouth of the channel east of pair 5 took the room where the cold-grade ECO legalizes its channel buffers, and the ECO moved a resized buffer 23.4 um, over the touched-cell check's 20 um.
+     - serious
+     - Spares keep 40 um clear of every channel and gap, and the floorplan check holds it (it fails on the first layout, 84 spares).
+     - touched-cell check on cold 1.2 (R20, R22); floorplan check
+   * - F11
+     - The routed repair's resizes sent a zig-zag branch of base 1.2's tree to the router again, and its new routes left the core_clk group at 157 ps at fast, over the 150 ps that the flow holds.
+     - serious
+     - The route stage evens the tree out on the global routes before the detailed routes, and both skew repairs also take the fast corner with the slow one held to 135 ps.
+     - the flow's final clock report at both corners (R19, R22)

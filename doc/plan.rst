@@ -754,3 +754,219 @@ Via1 to Via4 differs, which holds every base layer, TopVia1, TopMetal1 and
 TopMetal2. The new scan links need no hold cell, since the flow's timer reads
 +0.170 ns or more of shift hold at fast with 40 ps at every scan input on a
 changed net (``make metal-eco-links``).
+
+Next stepping
+-------------
+
+The next stepping carries the cold grade and is a full-mask spin, so its base
+(base 1.2, ``make final-12``) is laid out again from the frozen RTL with what a
+production block should have had from the start: spare cells, shared tie
+cells and scan chains that end on control registers. It starts from base
+1.0's netlist and floorplan, so the outline, the pins and their order, the
+SRAMs' places and orientations and the grid stay as in release 1.1. The new
+steps run only with ``FLOW_STEPPING=1.2`` (``flow/base12.mk``), so base 1.0's
+stages and their stamps are unchanged, and base 1.2 builds in
+``build/ppc_rx_12``.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix in this design is most often one of these: an inverted or
+delayed signal, a term added to an enable or a valid (a NAND or NOR with an
+inverter), a select (AOI, OAI or a mux), a parity or polarity fix (XOR), or one
+more register bit. Each cluster therefore holds 14 cells:
+
+==========================  =====  ==============================
+Cell                        Count  Use
+==========================  =====  ==============================
+``sg13g2_inv_1``            2      inversion, two in series as a delay or buffer
+``sg13g2_inv_2``            1      inversion of a longer net
+``sg13g2_buf_2``            1      buffer
+``sg13g2_buf_4``            1      buffer of a long net
+``sg13g2_nand2_1``          2      AND terms
+``sg13g2_nor2_1``           2      OR terms
+``sg13g2_a21oi_1``          1      enable or select
+``sg13g2_o21ai_1``          1      enable or select
+``sg13g2_xor2_1``           1      polarity, parity
+``sg13g2_mux2_1``           1      select
+``sg13g2_sdfrbp_1``         1      register bit with reset, Q and QN
+==========================  =====  ==============================
+
+A cluster covers 190.5 um2. The reach of a spare is set by the wire that a
+fix adds: 200 um (Manhattan) is about 40 fF, which an ``inv_1`` at the slow
+corner drives with its loads well inside the cold grade's 0.8 ns. Clusters
+stand on a 160 um grid over the core, which leaves every point within 160 um
+of a grid point and 40 um for the move to a free site. ``flow/spares.tcl``
+runs after global placement. It takes the sites that no fixed cell, placement
+blockage or wrapper strip covers (a query of the rows, ``flow/free_sites.tcl``),
+places each cluster's cells widest first on the free sites nearest its grid
+point, and leaves out a point with no room within 60 um, which drops those on
+SRAMs and in channels. The legalizer then makes room round the clusters.
+Every row site outside the channels that still lies further than 200 um from
+a cluster centre gets a cluster of its own, the furthest first. Spares also
+keep 40 um clear of the channels and gaps (the blockages that abut an SRAM's
+side). The cold-grade ECO legalizes the buffers that it plans inside a
+channel to the channel's mouth, and in a first layout a cluster at the mouth
+east of pair 5 left so little room there that the ECO moved a resized buffer
+23.4 um, over the touched-cell check's 20 um (runs R19). On base 1.2, 139 grid
+points and 14 added points give 153 clusters, 2,142 cells and 29,148 um2,
+1.49% of the standard-cell area. The furthest usable row site is 199.1 um from
+a cluster. No spare stands in a channel, a gap, a channel's clearance or a
+wrapper strip.
+
+Spares are named ``spare_<cluster>_<kind><n>`` (``spare_17_nand1``). Gate
+inputs are tied low and outputs stay open. The gates are ``dont_touch``, and
+every spare is FIXED. The flop's D is tied low and RESET_B high. It takes
+``core_clk`` from the tree and ``scan_en`` on SCE, and joins a scan chain like
+any other flop, for two reasons. A register added by a metal-only change then
+needs no clock wiring, which could not be balanced by metal alone. And a
+spare flop in a chain is tested by the shift like the rest, so the stitcher
+and the chain view need no exception. The tree builder stops on a
+``dont_touch`` sink, so the flops are made ``dont_touch`` only once the tree is
+built (``flow/cts.tcl``).
+
+Shared tie cells
+~~~~~~~~~~~~~~~~
+
+Release 1.1 has one tie cell for each tied pin, 15,368 cells and 111,575 um2
+(5.6% of the standard-cell area), because buffering the one constant net that
+synthesis leaves rebuilt chains of inverters whose transition sign-off found
+at 1.40 ns while the flow's timer read no slew (runs R06). A tie cell has no
+timing arc, so the library's default limits bind its net: 8 loads and
+0.3 pF. Less the cold-grade ECO's 10% capacitance margin that is 0.27 pF.
+Within 40 um of the tie, 8 loads are about 8 x 3 fF of pins and at most
+320 um of wire, under 0.1 pF, so the fanout binds and the capacitance keeps
+a margin of nearly three. The 40 um is a balance between tie count and wire:
+at 30 um the ties came to 4,101, at 40 um to 3,050, at 48 um to 2,747.
+
+``flow/ties.tcl`` runs at the end of placement, on a legal placement. It
+removes every tie cell and shares out their loads again. Seeds are taken in
+the order of a Hilbert curve over the core, and each gathers its nearest free
+loads, up to 8, while their box stays within 64 um of width plus height. A
+tie cell goes on the free site nearest the box's centre, and a group whose
+loads do not all lie within 40 um of it is split in two. Tie cells are FIRM
+and their nets ``dont_touch``, so no repair buffers a constant net. Each spare
+cluster brings its own tie cells when it is placed, so that free sites remain
+beside it when they are shared out.
+
+On base 1.2, 19,344 pins are tied, 3,978 of them on spares. At least 2,418
+tie cells are needed at 8 loads; the flow places 3,062 (22,223 um2), 1,769 of
+them with 8 loads. The design's own 15,366 tied pins would need at least
+1,921. The largest tie net is 0.068 pF in the slow extraction.
+
+Scan chain ends
+~~~~~~~~~~~~~~~
+
+The stitcher ends each chain on a ``core_clk`` control register: one bit (no
+index in the last part of its name), with RESET_B driven by the reset tree,
+not a spare and not a synchronizer's first stage. Chain c takes the nearest
+such register to ``scan_out[c]`` that no earlier chain has taken. All eight
+lie in pair 0, 570 to 835 um from the pins, and the scan output's path is
+buffered by the placement repair like any other net. The rest of the chains
+are stitched as before, balanced to within one flop, with the register-port
+flops ahead of the lockup latch in chain 7:
+
+=====  ==================================================  ==========
+Chain  Last register                                       Distance
+=====  ==================================================  ==========
+0      ``g_pair[0].u_pair.tap_we_q``                        572 um
+1      ``g_pair[0].u_pair.tap_req_q``                       570 um
+2      ``g_pair[0].u_pair.line_we_q``                       762 um
+3      ``g_pair[0].u_pair.g_lane[0].u_lane.delta_valid``    759 um
+4      ``g_pair[0].u_pair.line_req_q``                      772 um
+5      ``g_pair[0].u_pair.g_lane[0].u_lane.s1_valid``       822 um
+6      ``g_pair[0].u_pair.op_save_q``                       831 um
+7      ``g_pair[0].u_pair.g_lane[0].u_lane.s2_valid``       835 um
+=====  ==================================================  ==========
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The ties save 89,352 um2 and the spares add 29,148 um2, so we expected about
+60,000 um2 less standard-cell area than base 1.1. The final stage of base 1.2
+reads 3,902,513 um2 of cells and SRAMs against 3,954,216 um2 in base 1.1
+(51,703 um2 less), which is 59.3% of the L's core against 60.1%. The rest of
+the difference is in hold cells: base 1.2 has 1,046 (0.39% of the cell area)
+against 84, most of them added by the routed repair after the tree was
+evened out on the global routes (Skew on global routes, below).
+
+Skew on global routes
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances on estimated wires, which run straight over the
+SRAMs, while the routed tree wires go round them on Metal4. The routed repair
+(flow/clock_skew.tcl) then resizes tree buffers on the extracted wires until
+each gate group is within 125 ps at slow. On base 1.0 that left 137.4 ps at
+slow and 128.4 ps at fast. Base 1.2's tree read 195.5 ps at slow once routed,
+and one branch to the south-east corner zig-zags between the SRAM rows. The
+repair resized 21 tree buffers and sent their nets to the router again. The
+new routes were longer, and the group ended at 127 ps at slow but 157 ps at
+fast, over the 150 ps that the flow holds at both corners.
+
+In base 1.2 the route stage therefore evens the tree out on the global routes
+first, which go round the SRAMs as the detailed routes will, and the detailed
+router then routes every tree net once. Both the route stage and the routed
+repair also take the fast corner (flow/clock_skew_fast.tcl): each group over
+125 ps at fast is evened out the same way, and a step stands only if the
+group's slow skew stays within 135 ps. On base 1.2 the global routes read
+123.1 ps at slow and 125.0 ps at fast after 14 resizes, the extracted routes
+156.2 ps and 130.1 ps, and the routed repair ended at 142.2 ps at slow after
+22 more resizes. The
+final clock report reads 145.0 ps at slow and 123.8 ps at fast, a margin of
+5 ps at slow.
+
+Test modes in the flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+In base 1.2 the routed repair and the layout gate time shift and capture at
+both corners as well as func. After the functional hold repair,
+``flow/test_modes.tcl`` reads each test mode's constraints in place of the
+functional ones, in the session's own corners so that they keep their
+extracted and estimated wires, repairs hold, and reads func again. The final
+stage writes ``reports/final_slack_shift.rpt`` and ``final_slack_capture.rpt``
+(``flow/report_modes.tcl``), and ``scripts/layout_gate.py --modes
+shift,capture`` fails on a missing report or a negative slack in one.
+
+Every port budget counts from the mean clock arrival, so it has a reference
+pin. In a hold check to an output port the flow's timer takes that pin's late
+arrival, less the clock path it shares with the launch, where sign-off takes
+the early one (tools/README.rst, Timer against sign-off). In the test modes
+``test_clk`` enters at both clock ports, so a ``reg_clk`` launch shares nothing
+with a ``core_clk`` reference pin, and the flow read ``reg_rdata[11]`` at
+-0.006 ns where sign-off reads +0.098 ns. The group is every output port whose
+hold budget has a reference pin (76 ports in each test mode). For each, the
+flow measures the reference pin's late minus early arrival, less the largest
+common-path credit of any hold path to the port, and adds it to the port's
+``-min`` budget in its own session only. The repair takes the smaller of the
+two corners' gaps, which is exact at fast and conservative at slow, and the
+report takes each corner's own gap, so the gate and the repair read the same
+figure at fast, where hold binds. The layout tool's repair would also pad
+ends that meet the margin narrowly, and it padded all 32 ``reg_rdata`` ports
+of base 1.0 at +0.10 ns, so its hook keeps the test-mode repair to ends under
+the 0.05 ns margin (tools/hooks_hold.tcl).
+
+On base 1.0 the corrected flow reads every port of the group within 1 ps of
+sign-off at fast and within 3 ps at slow, where before it read 30 to 105 ps
+and 71 to 235 ps low. The repair then adds no cell, where uncorrected it added
+11 and resized 14. On base 1.2 the test-mode repair took 8 s and added no
+cell, and the final stage reads test-mode hold +0.078 ns at fast. On the first
+layout of base 1.2 it added one, on ``reg_rdata[11]``, whose corrected hold of
++0.049 ns at fast was under the 0.05 ns margin that func uses too.
+
+Checks of spares and ties
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py --stepping 1.2`` counts the clusters (numbered
+without a gap, each with the whole mix, every spare FIXED), their share of
+the area and their reach over the usable row sites, keeps them out of
+channels, gaps and wrapper strips (rebuilt from each SRAM's box and pin
+side), and checks the spares' connections. For tie cells it checks at most
+8 loads, every load within 40 um, no buffered tie net and, with ``--spef``,
+each tie net under 0.27 pF, and keeps spares 40 um clear of the channels and
+gaps. ``scripts/eco_touched.py`` treats spares and tie
+cells as frozen: any of them added, removed, resized or moved fails, and so
+does any tie net whose pins differ from the base's. ``make test-floorplan``
+and ``make test-eco-touched`` make faults from a base DEF at run time and
+require each to fail. A removed cluster is found only by the gap it leaves
+in the numbers, since the 160 um pitch keeps every site within reach of the
+others; removing the highest-numbered cluster would pass.
