@@ -182,6 +182,7 @@ signoff: signoff-base-12
 
 signoff-base-12: gds-12 picture $(BUILD)/final.def
 	signoff run signoff/$(DESIGN)_12.toml -j 10 $(SIGNOFF_FLAGS)
+	python3 scripts/net_connectivity.py $(BASE_12)/final.def $(SPLIT_NETS)
 	python3 scripts/layout_gate.py --build $(BASE_12) --modes shift,capture --prefix base12/
 	python3 scripts/check_hold_share.py $(BASE_12)/final.def
 	python3 scripts/check_floorplan.py $(BASE_12)/final.def --stepping 1.2 --spef $(BASE_12)/final_slow.spef
@@ -192,6 +193,7 @@ signoff-base-12: gds-12 picture $(BUILD)/final.def
 
 signoff-cold-12: eco-12-gds eco-12-modes
 	signoff run signoff/$(DESIGN)_cold_12.toml -j 10 $(SIGNOFF_FLAGS)
+	python3 scripts/net_connectivity.py $(COLD_12)/final.def $(SPLIT_NETS)
 	python3 scripts/layout_gate.py --build $(COLD_12) --routed final --modes shift,capture --prefix cold12/
 	$(MAKE) eco-touched ECO_BASE_DEF=$(BASE_12)/final.def ECO_DEF=$(COLD_12)/final.def
 	python3 scripts/check_hold_share.py $(COLD_12)/final.def
@@ -276,6 +278,15 @@ test-clock-wires:
 # Faults made from the base DEF at run time, since it is too large to keep.
 test-eco-touched:
 	python3 tests/eco_touched_faults.py $(ECO_BASE_DEF) --work build/eco_touched_faults
+
+# NETS THAT SIGN-OFF'S EXTRACTION SPLITS
+# The sign-off command's extraction leaves a pin of these nets on a node of
+# its own (signoff/pending). This check holds their routed wiring, from the
+# DEF's geometry, to join every pin.
+SPLIT_NETS := tie_low_479_net
+.PHONY: test-net-connectivity
+test-net-connectivity:
+	python3 tests/net_connectivity_faults.py $(FLOORPLAN_DEF) $(firstword $(SPLIT_NETS)) --work build/net_connectivity_faults
 
 # Spare and tie faults made from base 1.2's DEF at run time.
 FLOORPLAN_DEF ?= build/$(DESIGN)_12/final.def

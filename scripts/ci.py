@@ -348,6 +348,8 @@ def main():
     graph.add('base 1.2 floorplan check', command('python3', 'scripts/check_floorplan.py', f'{BASE}/final.def',
                                                   '--stepping', '1.2', '--spef', f'{BASE}/final_slow.spef'),
               final, inputs=[f'{BASE}/final.def', f'{BASE}/final_slow.spef'])
+    graph.add('base 1.2 split-net wiring', command('python3', 'scripts/net_connectivity.py', f'{BASE}/final.def',
+                                                   'tie_low_479_net'), final, inputs=[f'{BASE}/final.def'])
     graph.add('base 1.2 reset X check', in_revision(BASE, 'xcheck', f'XCHECK_NETLIST={BASE}/final.v'),
               final, inputs=[f'{BASE}/final.v'])
 
@@ -367,6 +369,8 @@ def main():
     graph.add('cold 1.2 floorplan check', command('python3', 'scripts/check_floorplan.py', f'{COLD}/final.def',
                                                   '--stepping', '1.2', '--spef', f'{COLD}/final_slow.spef'),
               cold, inputs=[f'{COLD}/final.def', f'{COLD}/final_slow.spef'])
+    graph.add('cold 1.2 split-net wiring', command('python3', 'scripts/net_connectivity.py', f'{COLD}/final.def',
+                                                   'tie_low_479_net'), cold, inputs=[f'{COLD}/final.def'])
     graph.add('cold 1.2 reset X check', in_revision(COLD, 'xcheck', f'XCHECK_NETLIST={COLD}/final.v'),
               cold, inputs=[f'{COLD}/final.v'])
 
@@ -382,6 +386,8 @@ def main():
     graph.add('floorplan check faults', make('test-floorplan', f'FLOORPLAN_DEF={BASE}/final.def'),
               final, FAULT_JOBS, [f'{BASE}/final.def'])
     graph.add('layer comparison self-test', make('test-gds-xor'))
+    graph.add('net connectivity self-test', make('test-net-connectivity', f'FLOORPLAN_DEF={BASE}/final.def'),
+              final, inputs=[f'{BASE}/final.def'])
 
     # MODEL
     graph.add('model tests', command('python3', '-m', 'pytest', '-p', 'no:cacheprovider', 'model/test_model.py'))
