@@ -29,6 +29,21 @@ ppc_rx_11,setup_slack_ns,0.578704
 ppc_rx_11,synth_cells,98798
 ppc_rx_11,timed_endpoints,111359
 ppc_rx_11,wire_length_um,6.9271e+06
+ppc_rx_12,bench_block_cycles,49530
+ppc_rx_12,bench_tready_low_cycles,34129
+ppc_rx_12,cell_area_um2,1.95282e+06
+ppc_rx_12,core_area_um2,6.57587e+06
+ppc_rx_12,die_area_um2,6.61979e+06
+ppc_rx_12,excepted_endpoints,14672
+ppc_rx_12,exceptions,13
+ppc_rx_12,hold_slack_ns,0.076181
+ppc_rx_12,max_delays_ns,47.843
+ppc_rx_12,period_ns,7.843
+ppc_rx_12,power_mw,154.896
+ppc_rx_12,setup_slack_ns,0.75319
+ppc_rx_12,synth_cells,98798
+ppc_rx_12,timed_endpoints,111818
+ppc_rx_12,wire_length_um,7.00252e+06
 ppc_rx_cold,bench_block_cycles,49530
 ppc_rx_cold,bench_tready_low_cycles,34129
 ppc_rx_cold,cell_area_um2,2.00824e+06
@@ -61,3 +76,18 @@ ppc_rx_cold_11,setup_slack_ns,0.34701
 ppc_rx_cold_11,synth_cells,98798
 ppc_rx_cold_11,timed_endpoints,111359
 ppc_rx_cold_11,wire_length_um,6.91558e+06
+ppc_rx_cold_12,bench_block_cycles,49530
+ppc_rx_cold_12,bench_tready_low_cycles,34129
+ppc_rx_cold_12,cell_area_um2,1.95731e+06
+ppc_rx_cold_12,core_area_um2,6.57587e+06
+ppc_rx_cold_12,die_area_um2,6.61979e+06
+ppc_rx_cold_12,excepted_endpoints,14672
+ppc_rx_cold_12,exceptions,13
+ppc_rx_cold_12,hold_slack_ns,0.056204
+ppc_rx_cold_12,max_delays_ns,47.843
+ppc_rx_cold_12,period_ns,7.843
+ppc_rx_cold_12,power_mw,154.911
+ppc_rx_cold_12,setup_slack_ns,0.750298
+ppc_rx_cold_12,synth_cells,98798
+ppc_rx_cold_12,timed_endpoints,111818
+ppc_rx_cold_12,wire_length_um,7.00527e+06
