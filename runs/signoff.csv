@@ -81,6 +81,7 @@ ppc_rx_cold_12,bench_tready_low_cycles,34129
 ppc_rx_cold_12,cell_area_um2,1.95731e+06
 ppc_rx_cold_12,core_area_um2,6.57587e+06
 ppc_rx_cold_12,die_area_um2,6.61979e+06
+ppc_rx_cold_12,eco_cells,818
 ppc_rx_cold_12,excepted_endpoints,14672
 ppc_rx_cold_12,exceptions,13
 ppc_rx_cold_12,hold_slack_ns,0.056204
