@@ -169,7 +169,7 @@ that we found while building the new stages are F1 to F11.
      - CI takes 81 minutes on a fresh clone.
      - minor
      - CI covers release 1.2 alone and runs its steps side by side as a graph.
-     - CI on a fresh clone (R24)
+     - CI on a fresh clone (tools/README.rst, Continuous integration)
    * - V2
      - The flow's repair and CI's layout gate do not time the test modes, which are first seen at sign-off.
      - serious
@@ -193,7 +193,7 @@ that we found while building the new stages are F1 to F11.
    * - F2
      - Tie loads grouped along two-row bands gave 4,439 tie cells, most with two to four loads.
      - minor
-     - Hilbert-ordered seeds that take their nearest free loads (3,050 tie cells, 1,768 with 8 loads).
+     - Hilbert-ordered seeds that take their nearest free loads (3,062 tie cells on base 1.2, 1,769 with 8 loads).
      - place log and floorplan check (R19)
    * - F3
      - A spare gate made ``dont_touch`` before its pins were connected, or while its tie was replaced, stopped the flow (ODB-0369, ODB-0370).

@@ -837,7 +837,8 @@ timing arc, so the library's default limits bind its net: 8 loads and
 Within 40 um of the tie, 8 loads are about 8 x 3 fF of pins and at most
 320 um of wire, under 0.1 pF, so the fanout binds and the capacitance keeps
 a margin of nearly three. The 40 um is a balance between tie count and wire:
-at 30 um the ties came to 4,101, at 40 um to 3,050, at 48 um to 2,747.
+on base 1.0's placement the ties came to 4,101 at 30 um, 3,237 at 38 um and
+2,747 at 48 um (runs R19), and base 1.2 has 3,062 at 40 um.
 
 ``flow/ties.tcl`` runs at the end of placement, on a legal placement. It
 removes every tie cell and shares out their loads again. Seeds are taken in
@@ -887,8 +888,9 @@ The ties save 89,352 um2 and the spares add 29,148 um2, so we expected about
 reads 3,902,513 um2 of cells and SRAMs against 3,954,216 um2 in base 1.1
 (51,703 um2 less), which is 59.3% of the L's core against 60.1%. The rest of
 the difference is in hold cells: base 1.2 has 1,046 (0.39% of the cell area)
-against 84, most of them added by the routed repair after the tree was
-evened out on the global routes (Skew on global routes, below).
+against 84, 619 of them added by the routed repair in func after the tree was
+evened out on the global routes (Skew on global routes, below). We did not
+trace which clock arrivals they answer.
 
 Skew on global routes
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,3 +1,188 @@
+Release 1.2
+===========
+
+Release 1.2 is the next stepping, a full-mask spin that carries the cold
+grade. Its base, ``ppc_rx_12``, is laid out again from the frozen RTL (commit
+54e4a40) and base 1.0's netlist and floorplan, with what a production block
+should have had from the start. The cold-grade revision, ``ppc_rx_cold_12``,
+is the cold-grade ECO, unchanged, on base 1.2's routed database. At the
+boundary nothing changes: the outline, the pins and their order, the SRAMs'
+places and orientations and the grid's top straps are release 1.1's, and
+base 1.2's frozen check proves the outline, ports, pins, pin order, TopVia1
+and TopMetal1 unchanged against base 1.0.
+
+The release would be the commit that names it in this file. Both revisions
+were built from a clean checkout (runs R22): base 1.2 by ``make signoff
+SIGNOFF_FLAGS=--release`` of commit d8a33a5, and cold 1.2 by ``make
+signoff-cold-12 SIGNOFF_FLAGS=--release`` of commit 66950f3, which changes
+no file that a flow stage, an ECO or a sign-off configuration reads. Neither
+ended SIGNOFF PASS. The sign-off command's extraction splits one spare tie
+net (``tie_low_479_net``) whose wiring is whole, and that item stands in
+signoff/pending with a ``tool:`` reason (runs R22). Under the release bars
+nothing may be open, so release 1.2 is not signed off while it stands.
+Apart from that item and the record of new figures, every check of both
+whole runs passed under the release bars, among them slack in every mode,
+electrical, clocks, frozen (0 changes), routing, DRC, LVS, antennas, grid,
+IR drop and power, and every own check passed on both layout netlists.
+Release 1.1 (commit 77fe916) stays the signed-off release until the tool
+item is closed.
+
+What changed
+------------
+
+- Spare cells. 153 clusters of 14 cells (inverters, buffers of two drives,
+  NAND2, NOR2, AOI21, OAI21, XOR2, MUX2 and a scan flop with reset), 2,142
+  cells and 1.49% of the standard-cell area, within 200 um of every usable
+  row site and 40 um clear of every channel and gap (doc/plan.rst, Spare
+  cells). A scripted metal-only trial replaced one buffer by two spare
+  inverters and changed Metal1 to Metal4 and Via1 to Via3 only (runs R21).
+- Shared tie cells. 3,062 tie cells of at most 8 loads each, within 40 um,
+  in place of 15,368 of one load each (plan, Shared tie cells).
+- Chains that end on control registers. The stitcher ends every chain on a
+  one-bit register with a reset, nearest its ``scan_out`` pin, so no metal
+  ECO is needed (plan, Scan chain ends).
+- Test modes in the flow. The routed repair and the layout gate time shift
+  and capture at both corners, with the output hold budgets corrected for the
+  flow timer's reference-pin rule (plan, Test modes in the flow).
+- Skew. The tree is evened out on the global routes before detailed routing,
+  and at the fast corner as well as the slow one (plan, Skew on global
+  routes).
+- Checks. The floorplan check counts spares and ties and their reach, the
+  touched-cell check fails on any touched spare or tie cell or changed tie
+  net, and ``scripts/net_connectivity.py`` holds a net's routed wiring to
+  join its pins. Each was seen to fail on faults.
+- CI covers release 1.2 alone and runs its steps side by side (19.4 minutes
+  on a fresh clone, tools/README.rst).
+
+Figures
+-------
+
+Sign-off figures of the clean-checkout runs (runs R22), beside release 1.1's
+(runs R18). Skew, hold cells and touched cells come from the flow's reports
+and the project's checks of the same builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit (base / cold)
+     - base 1.1
+     - base 1.2
+     - cold 1.1
+     - cold 1.2
+   * - func setup, slow
+     - no negative slack
+     - +0.579 ns
+     - +0.753 ns
+     - +0.347 ns
+     - +0.750 ns
+   * - func hold, fast
+     - 40 / 60 ps uncertainty
+     - +0.076 ns
+     - +0.076 ns
+     - +0.056 ns
+     - +0.056 ns
+   * - shift and capture hold, fast (register, output)
+     - 40 / 60 ps
+     - +0.100, +0.098 ns
+     - +0.080, +0.161 ns
+     - +0.088, +0.078 ns
+     - +0.065, +0.136 ns
+   * - worst core-net transition, slow
+     - 1.2 / 0.8 ns
+     - 1.073 ns
+     - 1.046 ns
+     - 0.688 ns
+     - 0.692 ns
+   * - gate-group skew, slow / fast (flow)
+     - 150 ps
+     - 138.3 / 126.1 ps
+     - 145.0 / 123.8 ps
+     - 125.4 / 117.1 ps
+     - 147.2 / 117.2 ps
+   * - mean core_clk insertion, slow / fast
+     - 
+     - 2.353 / 1.052 ns
+     - 2.191 / 1.017 ns
+     - 2.354 / 1.053 ns
+     - 2.200 / 1.021 ns
+   * - static drop, VDD / VSS
+     - 2%
+     - 0.042% / 0.041%
+     - 0.057% / 0.038%
+     - 0.042% / 0.041%
+     - 0.057% / 0.038%
+   * - power on the workload, typical
+     - 
+     - 151.9 mW
+     - 154.9 mW
+     - 151.9 mW
+     - 154.9 mW
+   * - standard-cell area
+     - 
+     - 2.005 mm2
+     - 1.953 mm2
+     - 2.008 mm2
+     - 1.957 mm2
+   * - placed cells
+     - 
+     - 125,758
+     - 115,603
+     - 126,053
+     - 116,012
+   * - utilization of the L
+     - 
+     - 60.1%
+     - 59.3%
+     - 60.2%
+     - 59.4%
+   * - hold cells (share of cell area)
+     - 2%
+     - 84 (0.03%)
+     - 1,046 (0.39%)
+     - 86 (0.03%)
+     - 1,086 (0.41%)
+   * - tie cells
+     - 
+     - 15,368
+     - 3,062
+     - 15,368
+     - 3,062
+   * - spare clusters
+     - 
+     - none
+     - 153 (2,142 cells, 1.49%)
+     - none
+     - 153, untouched
+   * - cells touched by the ECO
+     - 3,000
+     - 0 (metal only)
+     - laid out again
+     - 726
+     - 818
+   * - sign-off verdict (release bars)
+     - PASS
+     - PASS
+     - FAIL: parasitics (tool), record (no row)
+     - PASS
+     - FAIL: parasitics (tool), record (ECO cell count not yet recorded)
+
+Earlier releases
+----------------
+
+``make releases`` rebuilds releases 1.0 and 1.1 in this checkout (base 1.0,
+cold 1.0, the metal-only ECO of base 1.1 and cold 1.1) and compares their
+four final DEFs with the sha256 sums in signoff/released_defs.sha256. On a
+fresh clone of commit 88fa25e all four were byte-identical (runs R23). The
+targets ``signoff-base``, ``signoff-cold``, ``signoff-base-11`` and
+``signoff-cold-11`` sign them off as before.
+
+Not run
+-------
+
+The kit's extra DRC rules and the density check were not run. The spare
+trial was not signed off. The four-state check holds the streams idle.
+
 Release 1.1
 ===========
 

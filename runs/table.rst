@@ -143,3 +143,48 @@ fast corner. The record of each run is in the file named in the first column.
      - as r15 and r16 (same layouts)
      - 0 (router), 0 (KLayout deck)
      - 2.00 / 2.01; 0 / 726 cells changed
+   * - r19_base_12 (F1 to F4)
+     - 5118d55, bfe3192, 6deb8ed
+     - base 1.2 to the final stage, four times; F2 and F3 stopped on fast-corner skew
+     - +0.753 (flow, F4)
+     - 0
+     - +0.075 (flow, func); +0.078 test modes (flow, corrected)
+     - 0 (global route)
+     - 0 (router); core_clk skew 145.0 / 123.8 ps
+     - 1.95; 153 spare clusters, 3,062 tie cells
+   * - r20_cold_12_eco
+     - 6deb8ed
+     - cold ECO on base 1.2, three rounds, flow reports and own checks
+     - +0.751 (flow, func)
+     - 0
+     - +0.054 at 60 ps (flow, func)
+     - 
+     - 0 (router); core_clk skew 147.2 ps
+     - 1.96; 818 cells added or resized
+   * - r21_spare_trial
+     - 6deb8ed
+     - metal-only spare trial on base 1.2, layer comparison and equivalence
+     - +0.753 (flow, func)
+     - 0
+     - +0.075 (flow, func)
+     - 6 nets routed again
+     - 0 (router); Metal1 to Metal4 and Via1 to Via3 changed
+     - 1.95; 0 cells changed
+   * - r22_release_12
+     - d8a33a5, 777d916
+     - both 1.2 revisions from a clean checkout, whole sign-off under the release bars (29 passed each)
+     - +0.753 / +0.750 (sign-off, func)
+     - 0
+     - +0.076 / +0.056 (sign-off, func); +0.080 / +0.065 test modes
+     - as r19 and r20 (same layouts)
+     - 0 (router), 0 (KLayout deck)
+     - 1.95 / 1.96; 0 / 818 cells changed; FAIL: parasitics (tool), record
+   * - r23_releases_rebuilt
+     - 88fa25e
+     - releases 1.0 and 1.1 rebuilt, four DEFs compared
+     - 
+     - 
+     - 
+     - 
+     - 
+     - four DEFs byte-identical

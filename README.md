@@ -15,92 +15,101 @@ gains and status. The block is one flat level with an L-shaped outline.
 
 ## Targets and results
 
-Release 1.1 delivers two revisions. The base revision `ppc_rx_11` ships with
-the current stepping: it is release 1.0's base with a metal-only ECO, in
-which six scan links are rewired so that every scan chain ends on a register
-with a reset (plan, Metal-only ECO). No cell changed, and only Metal1 to
-Metal5 and Via1 to Via4 differ from release 1.0. The cold-grade revision
-`ppc_rx_cold_11` is the cold-grade ECO on base 1.1's routed database (hold
-uncertainty 60 ps, transition 0.8 ns), now with the clock tree's wires held
-(plan, Cold-grade ECO). Both keep release 1.0's outline, pins, grid and clock
-tree. doc/release.rst gives both releases.
+Release 1.2 delivers two revisions for the next stepping, a full-mask spin.
+The base revision `ppc_rx_12` is laid out again from the frozen RTL with 153
+spare-cell clusters, 3,062 shared tie cells in place of 15,368, and scan
+chains that end on control registers, and its flow times the test modes
+(plan, Next stepping). The cold-grade revision `ppc_rx_cold_12` is the
+cold-grade ECO, unchanged, on base 1.2's routed database (hold uncertainty
+60 ps, transition 0.8 ns). Both keep release 1.1's outline, pins and pin
+order, SRAM places and grid. doc/release.rst gives every release.
 
-The figures come from `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit eae9e0e (runs/r18_release_11.rst), whose whole sign-off
-runs applied the release bars and ended `SIGNOFF PASS` on both
-configurations. Skew and utilization come from the flow's own reports of
-that build.
+The sign-off figures come from `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit d8a33a5 for base 1.2, and from `make signoff-cold-12
+SIGNOFF_FLAGS=--release` in the same checkout pulled to commit 66950f3 for
+cold 1.2, whose layouts are those of d8a33a5 (runs/r22). Release 1.1's come from
+runs/r18 (commit eae9e0e). Skew, hold cells, spares, ties and touched cells
+come from the flow's reports and the project's checks of the same builds.
 
-| target | limit (base / cold) | base `ppc_rx_11` (r18) | cold `ppc_rx_cold_11` (r18) |
-|---|---|---|---|
-| func setup, slow corner, 5% OCV, 235 ps | no negative slack | +0.579 ns | +0.347 ns |
-| func hold, fast corner | 40 / 60 ps uncertainty | +0.076 ns | +0.056 ns |
-| shift and capture setup, slow / hold, fast | no negative slack | +17.779 / +0.098 ns | +17.793 / +0.078 ns |
-| core-net transition | 1.2 / 0.8 ns | worst 1.073 ns, 0 over | worst 0.688 ns, 0 over |
-| clock-pin slew at typical | 150 ps | 89.3 ps | 92.2 ps |
-| skew within a gate group, slow / fast | 150 ps | 138.3 / 126.1 ps | 125.4 / 117.1 ps |
-| hold buffers | under 2% of cell area | 0.03% (84 cells) | 0.03% (86 cells) |
-| static IR drop, fed at TopMetal2 crossings | 2% per rail | VDD 0.042%, VSS 0.041% | VDD 0.042%, VSS 0.041% |
-| DRC, LVS, routing, antennas | clean | clean | clean |
-| four-state reset check on the layout netlist | no unknown control output | pass | pass |
-| cells changed by the ECO | 0 (metal only) / 3,000 | 0; 19 nets routed again | 726 (295 added, 431 resized, 0 removed) |
-| outline, die bounding box | L within 7 mm2; 6,650,000 um2 | 5.70 mm2 of L; 6,619,788 um2 | frozen (0 changes) |
-| block period (bench_block_cycles) | 52,000 cycles at six lanes | 49,530 | 49,530 |
-| power on the workload, typical | | 151.9 mW | 151.9 mW |
-| line and branch coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% and 99.8%; 29 of 30 and 18 of 20 | same RTL |
+| target | limit (base / cold) | base 1.1 (r18) | base 1.2 (r22) | cold 1.1 (r18) | cold 1.2 (r22) |
+|---|---|---|---|---|---|
+| func setup, slow corner, 5% OCV, 235 ps | no negative slack | +0.579 ns | +0.753 ns | +0.347 ns | +0.750 ns |
+| func hold, fast corner | 40 / 60 ps uncertainty | +0.076 ns | +0.076 ns | +0.056 ns | +0.056 ns |
+| shift and capture setup, slow / hold, fast | no negative slack | +17.779 / +0.098 ns | +17.480 / +0.080 ns | +17.793 / +0.078 ns | +17.521 / +0.065 ns |
+| core-net transition | 1.2 / 0.8 ns | worst 1.073 ns, 0 over | worst 1.046 ns, 0 over | worst 0.688 ns, 0 over | worst 0.692 ns, 0 over |
+| clock-pin slew at typical | 150 ps | 89.3 ps | 85.3 ps | 92.2 ps | 85.4 ps |
+| skew within a gate group, slow / fast (flow) | 150 ps | 138.3 / 126.1 ps | 145.0 / 123.8 ps | 125.4 / 117.1 ps | 147.2 / 117.2 ps |
+| hold buffers | under 2% of cell area | 0.03% (84 cells) | 0.39% (1,046 cells) | 0.03% (86 cells) | 0.41% (1,086 cells) |
+| static IR drop, fed at TopMetal2 crossings, VDD / VSS | 2% per rail | 0.042% / 0.041% | 0.057% / 0.038% | 0.042% / 0.041% | 0.057% / 0.038% |
+| DRC, LVS, routing, antennas | clean | clean | clean | clean | clean |
+| parasitics on every loaded net | every net | pass | 1 net split by the extractor (tool, signoff/pending) | pass | the same net split (tool, signoff/pending) |
+| four-state reset check, layout netlist | no unknown control output | pass | pass | pass | pass (r20, CI) |
+| scan shift from the chain view | every chain | pass | pass, 8 chains | pass | pass (r20, CI) |
+| spare clusters / tie cells | | none / 15,368 | 153 (2,142 cells, 1.49%) / 3,062 | none / 15,368 | the base's, untouched |
+| cells touched by the ECO | 3,000 | | | 726 | 818 (409 added, 409 resized) |
+| cell area (standard cells) / placed cells | | 2.005 mm2 / 125,758 | 1.953 mm2 / 115,603 | 2.008 mm2 / 126,053 | 1.957 mm2 / 116,012 |
+| utilization of the L (cells and SRAMs over the core) | | 60.1% | 59.3% | 60.2% | 59.4% |
+| power on the workload, typical | | 151.9 mW | 154.9 mW | 151.9 mW | 154.9 mW |
+| outline, die bounding box | L within 7 mm2; 6,650,000 um2 | 5.70 mm2 of L; 6,619,788 um2 | frozen (0 changes against base 1.0) | frozen | frozen |
+| block period (bench_block_cycles) | 52,000 cycles at six lanes | 49,530 | 49,530 | 49,530 | 49,530 |
+| line and branch coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% and 99.8%; 29 of 30 and 18 of 20 | same RTL | same RTL | same RTL |
 
-Release 1.0's figures (runs/r10, r11) stand beside these in
-doc/release.rst. Base 1.1's sign-off figures equal base 1.0's, since the
-rewired scan links changed no worst path.
+Gate-group skew of each group, slow / fast, from the flow's clock report:
+
+| group | base 1.1 | base 1.2 | cold 1.1 | cold 1.2 |
+|---|---|---|---|---|
+| core_clk (registers behind no gate) | 138.3 / 126.1 ps | 145.0 / 123.8 ps | 125.4 / 117.1 ps | 147.2 / 117.2 ps |
+| pair 0 lanes | 50.7 / 48.6 ps | 29.5 / 28.9 ps | 57.5 / 50.0 ps | 30.2 / 28.9 ps |
+| pair 1 lanes | 60.9 / 49.3 ps | 32.1 / 17.1 ps | 60.4 / 49.1 ps | 31.1 / 17.0 ps |
+| pair 2 lanes | 64.3 / 34.6 ps | 53.2 / 26.7 ps | 63.5 / 34.4 ps | 53.2 / 27.2 ps |
+| pair 3 lanes | 39.3 / 27.9 ps | 38.5 / 30.0 ps | 39.4 / 28.0 ps | 38.8 / 29.9 ps |
+| pair 4 lanes | 50.8 / 37.2 ps | 62.7 / 34.1 ps | 52.7 / 37.2 ps | 62.9 / 33.7 ps |
+| pair 5 lanes | 104.3 / 34.6 ps | 63.1 / 31.0 ps | 101.0 / 33.7 ps | 64.6 / 31.6 ps |
+| reg_clk | 14.0 / 11.7 ps | 7.0 / 3.1 ps | 13.9 / 11.7 ps | 6.9 / 3.2 ps |
+
+The SRAM gates drive one clock pin each and have no skew.
 
 The flow's timer and sign-off's agree within 2 ps on every worst setup and
-hold that ends at a register or an SRAM (`make timer-compare`, runs/r13 and
-r17). On hold to an output port in the test modes, the flow's timer is
-104 ps pessimistic (tools/README.rst, Timer against sign-off).
-
-Worst setup and hold margin of each path group on the base layout, from the
-flow's timer on the extracted final layout of release 1.0 (runs/r07_path_groups.rst);
-no group has less than 0.25 ns of setup margin. Base 1.1 reads the same but
-for the scan outputs in func, +0.838 / +0.237 ns.
-
-| path group | setup margin, slow | hold margin, fast |
-|---|---|---|
-| core_clk register to register | +0.599 ns | +0.109 ns |
-| SRAM read (A_DOUT to flop) | +1.071 ns | +1.245 ns |
-| SRAM inputs | +5.250 ns | +0.139 ns (+0.259 ns at slow) |
-| s_axis in / out | +1.042 / +3.464 ns | +0.097 / +0.215 ns |
-| m_axis in / out | +0.871 / +1.028 ns | +0.218 / +0.378 ns |
-| reg_* in / out | +14.519 / +15.756 ns | +0.075 / +0.154 ns |
-| scan_* in / out (func) | +0.637 / +1.024 ns | +0.074 / +0.231 ns |
-| reg_clk register to register | +27.784 ns | +0.185 ns |
-| crossings, core to reg / reg to core (7.843 ns bound) | +6.594 / +5.827 ns | |
-| recovery / removal | +1.606 ns | +0.334 ns |
-| test modes, register to register / outputs | | +0.109 / +0.022 ns (sign-off +0.100 / +0.098 ns) |
+hold that ends at a register or an SRAM on release 1.1's layouts (runs/r13,
+commit 304e2d2) and within 3 ps on its release run (runs/r18, eae9e0e). From
+base 1.2 the flow corrects the hold budget of each output port whose
+reference pin it takes late, and then reads within 1 ps of sign-off at fast
+on base 1.0 (plan, Test modes in the flow); on base 1.2 it reads test-mode
+hold +0.078 ns where sign-off reads +0.080 ns (runs/r19, r22).
 
 ## Status
 
-Release 1.1 is signed off. `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit eae9e0e built base 1.0, the metal-only ECO, the cold-grade
-ECO and every GDS, and both 1.1 configurations ended `SIGNOFF PASS` under the
-release bars, with every own check passing and signoff/pending empty
-(runs/r18). The four-state check passes on both layout netlists, and the scan
-shift simulation passes through all eight chains of each in the order of its
-chain view. A first clean-checkout run of commit f44b971 had failed cold
-1.1's grid check on fill cells left off the supplies (runs/r17). Release 1.1
-is named in doc/release.rst. `.ci/run` on a fresh clone of commit eae9e0e passed all 34
-steps in 81 minutes (tools/README.rst).
+Release 1.2 is built and checked but not signed off. In the clean-checkout run
+(runs/r22) every sign-off check of base 1.2 passed but two: parasitics and
+record. The record had no row for the new configuration and has one since
+commit 66950f3. The parasitics item is a fault of the sign-off command's
+extraction: it leaves one pin of one spare cluster's tie net
+(`spare_138_inv0/A` on `tie_low_479_net`) on a node of its own, at a point
+where Metal2 segments meet inside another segment and a Via1 lands. The command's own routing
+and LVS checks find no open, and `scripts/net_connectivity.py` reads the
+wiring joined. The item is listed in signoff/pending with a `tool:` reason for
+both revisions, so under the release bars, where nothing may be open, neither
+revision can end SIGNOFF PASS while it stands. Cold 1.2's run (commit 66950f3)
+likewise passed every check but parasitics, on the same net, and record, which
+lacked the ECO's cell count (818) and has it since commit c5f4db7. Every own
+check passed on both 1.2 layout netlists: the layout gate in every mode, the
+floorplan check with spares and ties, the touched-cell check, equivalence, the
+scan shift from the chain view and the four-state check. `make views` built
+both revisions' views in the development build, whose layouts are
+byte-identical to the clean checkout's, and `make check-views` passed (worst
+model difference 11.2 ps against 20 ps). `make releases` rebuilt releases 1.0 and 1.1 with
+byte-identical DEFs (runs/r23). `.ci/run` on a fresh clone of commit 66950f3,
+with an empty HOME, passed all 32 steps in 19.4 minutes (tools/README.rst).
 
-Weak points: chain 3 of release 1.1 ends on a DFE feedback tap, which has a
-reset but follows the data once adaptation runs, not on a control register,
-because chain 3's control registers lie too far from its output buffer
-(plan, Metal-only ECO). The four-state check drives data inputs unknown with
-the streams idle, so it does not show `scan_out[3]` known with unknown data
-in flight. The release runs of 1.1 were the clean-checkout `make signoff`
-runs themselves, with `--release`, rather than separate runs after it. The
-flow's timer reads hold to output ports in the test modes 104 ps below
-sign-off (runs/r13). The kit's extra DRC rules and the density check were
-not run. The RTL is frozen at
-commit 54e4a40 (doc/plan.rst, RTL freeze).
+Weak points: the core_clk gate group's skew at slow is 145.0 ps on base 1.2
+and 147.2 ps on cold 1.2, margins of 5 and 2.8 ps against 150 ps. Base 1.2
+has 1,046 hold cells against 84 in release 1.1, 619 of them added by the
+routed repair in func; we did not trace which clock arrivals they answer. A removed spare cluster is found
+by the floorplan check only through the gap in the cluster numbers. The
+four-state check holds the streams idle. The kit's extra DRC rules and the
+density check were not run. The RTL is frozen at commit 54e4a40 (doc/plan.rst,
+RTL freeze).
+
 
 ## Documents
 
@@ -109,7 +118,7 @@ commit 54e4a40 (doc/plan.rst, RTL freeze).
 - doc/interface.rst: ports, streams, registers, resets; what verification is
   written from.
 - doc/design_review.rst: the review findings and what covers each.
-- doc/release.rst: releases 1.1 and 1.0, their contents, figures and what was not run.
+- doc/release.rst: releases 1.2, 1.1 and 1.0, their contents, figures, how the earlier ones are rebuilt and what was not run.
 - doc/integration.rst: integration notes for the chip (outline and keep-outs,
   pins, supplies and IR share, clocks, resets, test, scan chains, views, the
   revisions).
@@ -124,14 +133,15 @@ tools/README.rst names the tools, their versions and which one runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, algorithm check, case regeneration, the sign-off command's lock, design, bench, mutant and coverage checks, the flow at full size to the final stage, the layout gate and hold-buffer share, the early sign-off run on the placed design, equivalence of the last netlist, the cold-grade ECO of release 1.0 with its checks, the metal-only ECO with its layer comparison, layout gate, scan-link slack and equivalence, the cold-grade ECO of release 1.1 with its checks and equivalence, the floorplan check, the scan shift from the chain view and the four-state check on both 1.1 layout netlists, and the self-tests of the floorplan check, layer comparison, chain view and clock-wire comparison |
-| `make synth`, `make floorplan`, `make place`, ... `make final` | the flow stage by stage (synth, floorplan, place, cts, route, repair, final), each rerun only when its inputs change |
-| `make signoff` | release 1.1 from a clean checkout: base 1.0, the metal-only ECO, the cold-grade ECO and every GDS, then each 1.1 revision's whole sign-off run and the project's own checks (`make signoff-base-11`, `make signoff-cold-11`); `make signoff-base` and `make signoff-cold` sign off release 1.0 |
-| `make metal-eco` | the metal-only ECO on base 1.0's final DEF, to `build/ppc_rx_11`; `make metal-eco-layers` compares its GDS with base 1.0's layer by layer |
-| `make eco`, `make eco-11` | the cold-grade ECO on base 1.0 (`build/ppc_rx_cold`) or on base 1.1 (`build/ppc_rx_cold_11`) |
-| `make views` | the hand-off views of release 1.1's revisions in `build/views` (GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC, scan chain view), read back by `make check-views` |
-| `make timer-compare TIMER_REV=ppc_rx_11` | the flow's worst slack per mode and corner beside the revision's last sign-off run |
-| `make path-groups` | the worst path of each path group on the final layout, per mode |
+| `make ci` | the test command: model tests, algorithm check, case regeneration, the sign-off command's lock, design, bench, mutant and coverage checks, base 1.2 from synthesis to the final stage and the early sign-off run on its placement, the cold-grade ECO on it, and on both 1.2 revisions the layout gate in every mode, hold-buffer share, floorplan check with spares and ties, touched cells, split-net wiring, equivalence, scan shift from the chain view and the four-state check, then the self-tests of the own checks; steps run side by side as a graph (tools/README.rst) |
+| `make synth`, `make floorplan` | synthesis and base 1.0's floorplan, which base 1.2 starts from |
+| `make place-12`, ... `make final-12`, `make gds-12` | base 1.2 stage by stage (place, cts, route, repair, final) in `build/ppc_rx_12`, each rerun only when its inputs change |
+| `make eco-12`, `make eco-12-gds` | the cold-grade ECO on base 1.2, to `build/ppc_rx_cold_12` |
+| `make signoff` | release 1.2 from a clean checkout: base 1.0's final DEF (the frozen start), base 1.2, cold 1.2 and their GDS, then each revision's whole sign-off run and the project's own checks (`make signoff-base-12`, `make signoff-cold-12`) |
+| `make releases` | releases 1.0 and 1.1 rebuilt in this checkout, their four final DEFs compared with the released ones; `make signoff-base`, `signoff-cold`, `signoff-base-11` and `signoff-cold-11` sign them off |
+| `make spare-trial`, `spare-trial-layers`, `spare-trial-equiv` | the spare-cell trial, a metal-only ECO on base 1.2 that is not released, its layer comparison and equivalence |
+| `make views` | the hand-off views of release 1.2's revisions in `build/views` (GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC, scan chain view), read back by `make check-views` |
+| `make timer-compare TIMER_REV=...` | the flow's worst slack per mode and corner beside the revision's last sign-off run |
 | `python3 model/gen_cases.py` | writes the testbench's cases into tests/cases |
 
 Build results go to build/, which may be a link to a cache folder.
