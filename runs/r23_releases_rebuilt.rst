@@ -23,5 +23,12 @@ in 26 minutes, and ended::
     build/ppc_rx_cold_11/final.def: OK
 
 All four DEFs are byte-identical to those that releases 1.0 and 1.1 signed
-off. The GDS files and sign-off runs of the old releases were not made
+off.
+
+A second run came after base 1.2's route and repair stages gained their skew
+steps (under the same switch). In the clean checkout of runs R22, which had
+built base 1.0 at commit d8a33a5 for base 1.2's frozen check, ``make
+releases`` at commit 66950f3 built the cold 1.0 ECO, the metal-only ECO and
+the three rounds of cold 1.1 in 13.5 minutes, and again read all four DEFs
+``OK``. The GDS files and sign-off runs of the old releases were not made
 again; they follow from the DEFs by the same commands.
