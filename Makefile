@@ -279,14 +279,20 @@ test-clock-wires:
 test-eco-touched:
 	python3 tests/eco_touched_faults.py $(ECO_BASE_DEF) --work build/eco_touched_faults
 
-# NETS THAT SIGN-OFF'S EXTRACTION SPLITS
-# The sign-off command's extraction leaves a pin of these nets on a node of
-# its own (signoff/pending). This check holds their routed wiring, from the
-# DEF's geometry, to join every pin.
+# NETS THAT THE EXTRACTION SPLIT AS ROUTED
+# As the router lists its wiring, OpenRCX, and the sign-off command's
+# extraction with it, left a pin of these nets on a node of its own (runs/r22).
+# The final DEFs list such nets in connection order (flow/wire_order.py). This
+# check holds their routed wiring, from the DEF's geometry, to join every pin,
+# and test-wire-order extracts the first of them as routed and as ordered.
 SPLIT_NETS := tie_low_479_net
-.PHONY: test-net-connectivity
+.PHONY: test-net-connectivity test-wire-order
 test-net-connectivity:
 	python3 tests/net_connectivity_faults.py $(FLOORPLAN_DEF) $(firstword $(SPLIT_NETS)) --work build/net_connectivity_faults
+
+WIRE_ORDER_DEF ?= build/$(DESIGN)_12/repair.def
+test-wire-order:
+	python3 tests/wire_order_case.py $(WIRE_ORDER_DEF) $(firstword $(SPLIT_NETS)) --work build/wire_order_case
 
 # Spare and tie faults made from base 1.2's DEF at run time.
 FLOORPLAN_DEF ?= build/$(DESIGN)_12/final.def

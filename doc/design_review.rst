@@ -129,7 +129,7 @@ Next stepping
 The next-stepping job (release 1.2) was reviewed before work began, by one
 reviewer with the requirements, the job and the project as released in 1.1
 (NS1 to NS5). Release 1.1's own review left four findings (V1 to V4). Faults
-that we found while building the new stages are F1 to F11.
+that we found while building the new stages are F1 to F12.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +240,8 @@ that we found while building the new stages are F1 to F11.
      - serious
      - The route stage evens the tree out on the global routes before the detailed routes, and both skew repairs also take the fast corner with the slow one held to 135 ps.
      - the flow's final clock report at both corners (R19, R22)
+   * - F12
+     - OpenRCX, in the flow and in the sign-off command's parasitics, left pin ``spare_138_inv0/A`` of ``tie_low_479_net`` on a node of its own, where four Metal2 ends and a Via1 meet and the router listed the path that starts there before those that reach it. The wires join (routing and LVS checks, ``scripts/net_connectivity.py``), but both 1.2 revisions failed sign-off on it.
+     - serious
+     - Each final DEF of release 1.2, and each of the cold ECO's round DEFs, lists every net with a four-way junction in connection order (``flow/wire_order.py``, doc/plan.rst, Wire order). The shapes stay the same.
+     - ``make test-wire-order`` (split as routed, whole in order); the flow's extraction of both final DEFs (R24); sign-off parasitics (R25)

@@ -972,3 +972,36 @@ and ``make test-eco-touched`` make faults from a base DEF at run time and
 require each to fail. A removed cluster is found only by the gap it leaves
 in the numbers, since the 160 um pitch keeps every site within reach of the
 others; removing the highest-numbered cluster would pass.
+
+Wire order
+~~~~~~~~~~
+
+The router lists each segment, via and patch of a net as a path of its own,
+so the order of the paths in the routed DEF carries no geometry. OpenRCX,
+which the flow runs on each routed DEF and which the sign-off command runs
+for its parasitics, joins the paths in that order. In base 1.2's first
+layout it left one pin of ``tie_low_479_net`` (``spare_138_inv0/A``) on a
+node with no resistor to the rest of the net, at every corner, although the
+wires touch: the command's routing and LVS checks found no open, and
+``scripts/net_connectivity.py`` joins all nine pins from the DEF's geometry
+(runs/r22). There four Metal2 ends and a Via1 meet at one point, and the
+path that starts there is listed before the paths that reach it. A copy of
+the DEF with the same paths in another order (that path after the one that
+ends at the point) extracts whole, so the fault lies in the extractor's
+reading of the order, not in the wires (runs/r24).
+
+Each final DEF of release 1.2, and each DEF of the cold ECO's rounds, is
+therefore passed through ``flow/wire_order.py`` as it is written. A net with
+a point where four or more wire ends of one layer meet is listed again in
+connection order: from the first path on, each path after one that reaches
+its start. Every path keeps its text, so the shapes, the GDS, LVS and the
+routing checks are the same; only the extraction reads the net differently.
+Other nets keep the router's order, because listing every net in
+connection order was tried on the same layout and split two other tie nets
+(``tie_low_630_net`` and ``tie_low_636_net``) that the router's order
+extracts whole (runs/r24). The rule is thus drawn from what was seen: it
+mends the one pattern found, and the sign-off command's parasitics check,
+which reads every loaded net, is what shows that no other net is split.
+``make test-wire-order`` cuts ``tie_low_479_net`` and its cells from base
+1.2's repair-stage DEF, which has not been through the pass, and requires
+OpenRCX to split it as routed and join it in connection order.

@@ -47,26 +47,31 @@ $(if $(findstring ECO_HOLD_TREE=1,$(4)),python3 scripts/clock_wires.py $(1)/fina
 	  > $(2)/reports/$(3)_tree_wires.rpt || { tail -1 $(2)/reports/$(3)_tree_wires.rpt; exit 1; })
 endef
 
-# Arguments: base folder, cold folder, settings for the ECO script, and an
-# extra round between the first and the last where one is needed.
+# Arguments: base folder, cold folder, settings for the ECO script, an
+# extra round between the first and the last where one is needed, and a
+# script that each round's DEF passes through before it is read (release
+# 1.2's wire order), if any.
 define cold_eco
 $(2)/eco.stamp: $(1)/final.def FORCE
-	$$(call stamp,$(1)/final.def $(1)/final.odb $$(ECO_SCRIPTS) $$(HOOKS) $$(SDC_ALL) $$(SDC_COLD),$$(PNR_RUN) $$(call cold_env,$(2)) $(3) $(4))
+	$$(call stamp,$(1)/final.def $(1)/final.odb $$(ECO_SCRIPTS) $(5) $$(HOOKS) $$(SDC_ALL) $$(SDC_COLD),$$(PNR_RUN) $$(call cold_env,$(2)) $(3) $(4))
 
 $(2)/final.def: $(2)/eco.stamp
 	$$(call cold_env,$(2)) $(3) FLOW_INPUT=$(1)/final.odb FLOW_SPEF=$(1)/final ECO_STAGE=eco1 $$(PNR_RUN) eco/cold.tcl \
 	  > $(2)/eco1.log 2>&1 || { tail -20 $(2)/eco1.log; exit 1; }
 	@grep -h '^eco:' $(2)/eco1.log
+	$(if $(5),python3 $(5) $(2)/eco1.def)
 	$$(call tree_same,$(1),$(2),eco1,$(3))
 	$$(call extract_in,$(2),eco1)
 	$(if $(4),$$(call cold_env,$(2)) $(3) FLOW_INPUT=$(2)/eco1.odb FLOW_SPEF=$(2)/eco1 ECO_STAGE=$(4) $$(PNR_RUN) eco/cold.tcl \
 	  > $(2)/$(4).log 2>&1 || { tail -20 $(2)/$(4).log; exit 1; })
 	$(if $(4),@grep -h '^eco:' $(2)/$(4).log)
+	$(if $(4),$(if $(5),python3 $(5) $(2)/$(4).def))
 	$(if $(4),$$(call tree_same,$(1),$(2),$(4),$(3)))
 	$(if $(4),$$(call extract_in,$(2),$(4)))
 	$$(call cold_env,$(2)) $(3) FLOW_INPUT=$(2)/$(or $(4),eco1).odb FLOW_SPEF=$(2)/$(or $(4),eco1) ECO_STAGE=final $$(PNR_RUN) eco/cold.tcl \
 	  > $(2)/final_eco.log 2>&1 || { tail -20 $(2)/final_eco.log; exit 1; }
 	@grep -h '^eco:' $(2)/final_eco.log
+	$(if $(5),python3 $(5) $(2)/final.def)
 	$$(call tree_same,$(1),$(2),final,$(3))
 	$$(call extract_in,$(2),final)
 	$$(call report_in,$(2),,$$(call cold_env,$(2)))

@@ -9,6 +9,10 @@ ENV_12 = FLOW_BUILD=$(BASE_12) FLOW_SDC=$(SDC_FUNC) FLOW_HOOKS=$(PNR_HOOKS) FLOW
 STEPPING_SCRIPTS := flow/settings_12.tcl flow/free_sites.tcl flow/spares.tcl flow/ties.tcl
 MODE_SCRIPTS := flow/test_modes.tcl flow/report_modes.tcl $(PNR_HOLD_HOOK)
 SKEW_SCRIPTS := flow/clock_skew.tcl flow/clock_skew_fast.tcl flow/settings_12.tcl
+# Each routed DEF that is extracted for sign-off lists the wiring of a net
+# with a four-way junction in connection order (doc/plan.rst, Next stepping,
+# Wire order).
+WIRE_ORDER := flow/wire_order.py
 
 .PHONY: place-12 cts-12 route-12 repair-12 final-12 gds-12
 place-12: $(BASE_12)/place.def
@@ -31,7 +35,7 @@ $(BASE_12)/repair.stamp: $(BASE_12)/route.def FORCE
 	$(call stamp,$(BASE_12)/route.def $(REPAIR_SCRIPTS) $(MODE_SCRIPTS) $(SKEW_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_12))
 
 $(BASE_12)/final.stamp: $(BASE_12)/repair.def FORCE
-	$(call stamp,$(BASE_12)/repair.def $(FINAL_SCRIPTS) $(MODE_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_12))
+	$(call stamp,$(BASE_12)/repair.def $(FINAL_SCRIPTS) $(MODE_SCRIPTS) $(WIRE_ORDER) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_12))
 
 # SCAN, GRID, PLACEMENT, SPARES AND TIES
 $(BASE_12)/place.def: $(BASE_12)/place.stamp
@@ -65,6 +69,7 @@ $(BASE_12)/repair.def: $(BASE_12)/repair.stamp
 # The test modes' slack is reported beside the functional mode's.
 $(BASE_12)/final.def: $(BASE_12)/final.stamp
 	$(ENV_12) FLOW_INPUT=$(BASE_12)/repair.odb $(PNR_RUN) flow/final.tcl > $(BASE_12)/final.log 2>&1 || { tail -20 $(BASE_12)/final.log; exit 1; }
+	python3 $(WIRE_ORDER) $@
 	$(call extract_in,$(BASE_12),final)
 	$(call report_in,$(BASE_12),,$(ENV_12))
 	$(ENV_12) FLOW_INPUT=$(BASE_12)/final.odb FLOW_SPEF=$(BASE_12)/final FLOW_STAGE=final $(PNR_RUN) flow/report_modes.tcl \
@@ -84,7 +89,7 @@ doc/layout.png: $(BASE_12)/picture.stamp
 # The cold-grade ECO as release 1.1 runs it, with the tree held and three
 # rounds, on base 1.2's final database.
 COLD_12 := build/$(DESIGN)_cold_12
-$(eval $(call cold_eco,$(BASE_12),$(COLD_12),ECO_HOLD_TREE=1,eco2))
+$(eval $(call cold_eco,$(BASE_12),$(COLD_12),ECO_HOLD_TREE=1,eco2,$(WIRE_ORDER)))
 
 .PHONY: eco-12 eco-12-gds
 eco-12: $(COLD_12)/final.def

@@ -388,6 +388,8 @@ def main():
     graph.add('layer comparison self-test', make('test-gds-xor'))
     graph.add('net connectivity self-test', make('test-net-connectivity', f'FLOORPLAN_DEF={BASE}/final.def'),
               final, inputs=[f'{BASE}/final.def'])
+    graph.add('wire order case', make('test-wire-order', f'WIRE_ORDER_DEF={BASE}/repair.def'),
+              final, inputs=[f'{BASE}/repair.def'])
 
     # MODEL
     graph.add('model tests', command('python3', '-m', 'pytest', '-p', 'no:cacheprovider', 'model/test_model.py'))
