@@ -11,21 +11,22 @@ places and orientations and the grid's top straps are release 1.1's, and
 base 1.2's frozen check proves the outline, ports, pins, pin order, TopVia1
 and TopMetal1 unchanged against base 1.0.
 
-The release would be the commit that names it in this file. Both revisions
-were built from a clean checkout (runs R22): base 1.2 by ``make signoff
-SIGNOFF_FLAGS=--release`` of commit d8a33a5, and cold 1.2 by ``make
-signoff-cold-12 SIGNOFF_FLAGS=--release`` of commit 66950f3, which changes
-no file that a flow stage, an ECO or a sign-off configuration reads. Neither
-ended SIGNOFF PASS. The sign-off command's extraction splits one spare tie
-net (``tie_low_479_net``) whose wiring is whole, and that item stands in
-signoff/pending with a ``tool:`` reason (runs R22). Under the release bars
-nothing may be open, so release 1.2 is not signed off while it stands.
-Apart from that item and the record of new figures, every check of both
-whole runs passed under the release bars, among them slack in every mode,
-electrical, clocks, frozen (0 changes), routing, DRC, LVS, antennas, grid,
-IR drop and power, and every own check passed on both layout netlists.
-Release 1.1 (commit 77fe916) stays the signed-off release until the tool
-item is closed.
+Release 1.2 is the commit that names it in this file, and its layouts are
+those of commit 1428a88. A clean checkout of 1428a88 built both revisions and
+ran ``make signoff SIGNOFF_FLAGS=--release`` (runs R25): base 1.2 and cold
+1.2 each ended SIGNOFF PASS under the release bars, every own check passed on
+both layout netlists, and signoff/pending is empty.
+
+An earlier clean-checkout run of the same layouts (runs R22, commits d8a33a5
+and 66950f3) failed ``parasitics`` on both revisions: OpenRCX, which the
+sign-off command runs, left one pin of the spare tie net ``tie_low_479_net``
+on a node of its own, although the wires join. It reads a net's paths in the
+order the DEF lists them, and the router had listed them in an order that it
+misreads. Since commit 43c1ea1 the final DEFs list each net with a four-way
+junction in connection order (doc/plan.rst, Wire order; runs R24); the
+shapes, and so the GDS, LVS and the routing checks, are the same. R22 also
+failed ``record``, for want of rows for the new configurations, which are
+committed since 66950f3 and c5f4db7.
 
 What changed
 ------------
@@ -51,14 +52,16 @@ What changed
   touched-cell check fails on any touched spare or tie cell or changed tie
   net, and ``scripts/net_connectivity.py`` holds a net's routed wiring to
   join its pins. Each was seen to fail on faults.
-- CI covers release 1.2 alone and runs its steps side by side (19.4 minutes
-  on a fresh clone, tools/README.rst).
+- Wire order. Each final DEF, and each DEF of the cold ECO's rounds, lists
+  the paths of a net with a four-way junction in connection order, so that
+  the extraction joins every pin (plan, Wire order).
+- CI covers release 1.2 alone and runs its steps side by side (tools/README.rst).
 
 Figures
 -------
 
-Sign-off figures of the clean-checkout runs (runs R22), beside release 1.1's
-(runs R18). Skew, hold cells and touched cells come from the flow's reports
+Sign-off figures of the clean-checkout runs (runs R25), beside release 1.1's
+(runs R18). They equal those of R22, whose layouts had the same shapes. Skew, hold cells and touched cells come from the flow's reports
 and the project's checks of the same builds.
 
 .. list-table::
@@ -163,9 +166,9 @@ and the project's checks of the same builds.
    * - sign-off verdict (release bars)
      - PASS
      - PASS
-     - FAIL: parasitics (tool), record (no row)
+     - PASS (R25; R22 failed parasitics and record)
      - PASS
-     - FAIL: parasitics (tool), record (ECO cell count not yet recorded)
+     - PASS (R25; R22 failed parasitics and record)
 
 Earlier releases
 ----------------
@@ -173,7 +176,9 @@ Earlier releases
 ``make releases`` rebuilds releases 1.0 and 1.1 in this checkout (base 1.0,
 cold 1.0, the metal-only ECO of base 1.1 and cold 1.1) and compares their
 four final DEFs with the sha256 sums in signoff/released_defs.sha256. On a
-fresh clone of commit 88fa25e all four were byte-identical (runs R23). The
+fresh clone of commit 88fa25e all four were byte-identical (runs R23), and
+again in release 1.2's clean checkout at commit 261a951, after the wire order
+(runs R25). The
 targets ``signoff-base``, ``signoff-cold``, ``signoff-base-11`` and
 ``signoff-cold-11`` sign them off as before.
 

@@ -76,3 +76,21 @@ which has not been through the pass, and passed: 9 pins in 2 groups as
 routed, 1 in connection order. Run on ``tie_low_47_net``, which the
 extraction joins as routed, it failed as it should ("the extractor joined
 the net as routed").
+
+The pass left every layout as it was: the rebuilt final.odb of cold 1.2 is
+byte-identical to R22's, and its final DEF is R22's DEF after the pass, byte
+for byte. Base 1.2's final DEF is now sha256 af8e8049, cold 1.2's 89182114.
+
+Sign-off parasitics
+-------------------
+
+``signoff run signoff/ppc_rx_12.toml --only parasitics`` and the same for
+``ppc_rx_cold_12``, at commit 43c1ea1 on the development build with
+signoff/pending emptied (committed as 1428a88)::
+
+    PASS  parasitics   3 of 3 items passed, 591 s     (ppc_rx_12)
+    PASS  parasitics   3 of 3 items passed, 578 s     (ppc_rx_cold_12)
+
+A clean checkout of 1428a88 built the same two DEFs (same sha256) in 21.7
+minutes at 8 threads, base 1.0's final DEF included; its whole sign-off runs
+are R25.

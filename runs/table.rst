@@ -188,3 +188,21 @@ fast corner. The record of each run is in the file named in the first column.
      - 
      - 
      - four DEFs byte-identical
+   * - r24_wire_order
+     - 43c1ea1, 1428a88
+     - final DEFs of both 1.2 revisions with the wire order; flow extraction and sign-off parasitics (--only)
+     - as r22 (same layouts)
+     - 0
+     - as r22
+     - as r22
+     - as r22 (same shapes)
+     - 1.95 / 1.96; parasitics 3 of 3 on both (0 split nets)
+   * - r25_release_12
+     - 43c1ea1, 1428a88
+     - both 1.2 revisions from a clean checkout, whole sign-off under the release bars: SIGNOFF PASS each (31 passed)
+     - +0.753 / +0.750 (sign-off, func)
+     - 0
+     - +0.076 / +0.056 (sign-off, func); +0.080 / +0.065 test modes
+     - as r19 and r20 (same shapes)
+     - 0 (router), 0 (KLayout deck)
+     - 1.95 / 1.96; 0 / 818 cells changed; parasitics 0 split nets

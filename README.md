@@ -24,14 +24,13 @@ cold-grade ECO, unchanged, on base 1.2's routed database (hold uncertainty
 60 ps, transition 0.8 ns). Both keep release 1.1's outline, pins and pin
 order, SRAM places and grid. doc/release.rst gives every release.
 
-The sign-off figures come from `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit d8a33a5 for base 1.2, and from `make signoff-cold-12
-SIGNOFF_FLAGS=--release` in the same checkout pulled to commit 66950f3 for
-cold 1.2, whose layouts are those of d8a33a5 (runs/r22). Release 1.1's come from
-runs/r18 (commit eae9e0e). Skew, hold cells, spares, ties and touched cells
-come from the flow's reports and the project's checks of the same builds.
+Release 1.2's sign-off figures come from `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of commit 1428a88, which built and signed off both
+revisions (runs/r25). Release 1.1's come from runs/r18 (commit eae9e0e).
+Skew, hold cells, spares, ties and touched cells come from the flow's reports
+and the project's checks of the same builds.
 
-| target | limit (base / cold) | base 1.1 (r18) | base 1.2 (r22) | cold 1.1 (r18) | cold 1.2 (r22) |
+| target | limit (base / cold) | base 1.1 (r18) | base 1.2 (r25) | cold 1.1 (r18) | cold 1.2 (r25) |
 |---|---|---|---|---|---|
 | func setup, slow corner, 5% OCV, 235 ps | no negative slack | +0.579 ns | +0.753 ns | +0.347 ns | +0.750 ns |
 | func hold, fast corner | 40 / 60 ps uncertainty | +0.076 ns | +0.076 ns | +0.056 ns | +0.056 ns |
@@ -42,14 +41,15 @@ come from the flow's reports and the project's checks of the same builds.
 | hold buffers | under 2% of cell area | 0.03% (84 cells) | 0.39% (1,046 cells) | 0.03% (86 cells) | 0.41% (1,086 cells) |
 | static IR drop, fed at TopMetal2 crossings, VDD / VSS | 2% per rail | 0.042% / 0.041% | 0.057% / 0.038% | 0.042% / 0.041% | 0.057% / 0.038% |
 | DRC, LVS, routing, antennas | clean | clean | clean | clean | clean |
-| parasitics on every loaded net | every net | pass | 1 net split by the extractor (tool, signoff/pending) | pass | the same net split (tool, signoff/pending) |
-| four-state reset check, layout netlist | no unknown control output | pass | pass | pass | pass (r20, CI) |
-| scan shift from the chain view | every chain | pass | pass, 8 chains | pass | pass (r20, CI) |
+| parasitics on every loaded net | every net | pass | pass (1 net split in r22, before the wire order) | pass | pass (the same) |
+| four-state reset check, layout netlist | no unknown control output | pass | pass | pass | pass |
+| scan shift from the chain view | every chain | pass | pass, 8 chains | pass | pass, 8 chains |
 | spare clusters / tie cells | | none / 15,368 | 153 (2,142 cells, 1.49%) / 3,062 | none / 15,368 | the base's, untouched |
 | cells touched by the ECO | 3,000 | | | 726 | 818 (409 added, 409 resized) |
 | cell area (standard cells) / placed cells | | 2.005 mm2 / 125,758 | 1.953 mm2 / 115,603 | 2.008 mm2 / 126,053 | 1.957 mm2 / 116,012 |
 | utilization of the L (cells and SRAMs over the core) | | 60.1% | 59.3% | 60.2% | 59.4% |
 | power on the workload, typical | | 151.9 mW | 154.9 mW | 151.9 mW | 154.9 mW |
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | outline, die bounding box | L within 7 mm2; 6,650,000 um2 | 5.70 mm2 of L; 6,619,788 um2 | frozen (0 changes against base 1.0) | frozen | frozen |
 | block period (bench_block_cycles) | 52,000 cycles at six lanes | 49,530 | 49,530 | 49,530 | 49,530 |
 | line and branch coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% and 99.8%; 29 of 30 and 18 of 20 | same RTL | same RTL | same RTL |
@@ -79,34 +79,41 @@ hold +0.078 ns where sign-off reads +0.080 ns (runs/r19, r22).
 
 ## Status
 
-Release 1.2 is built and checked but not signed off. In the clean-checkout run
-(runs/r22) every sign-off check of base 1.2 passed but two: parasitics and
-record. The record had no row for the new configuration and has one since
-commit 66950f3. The parasitics item is a fault of the sign-off command's
-extraction: it leaves one pin of one spare cluster's tie net
-(`spare_138_inv0/A` on `tie_low_479_net`) on a node of its own, at a point
-where Metal2 segments meet inside another segment and a Via1 lands. The command's own routing
-and LVS checks find no open, and `scripts/net_connectivity.py` reads the
-wiring joined. The item is listed in signoff/pending with a `tool:` reason for
-both revisions, so under the release bars, where nothing may be open, neither
-revision can end SIGNOFF PASS while it stands. Cold 1.2's run (commit 66950f3)
-likewise passed every check but parasitics, on the same net, and record, which
-lacked the ECO's cell count (818) and has it since commit c5f4db7. Every own
-check passed on both 1.2 layout netlists: the layout gate in every mode, the
-floorplan check with spares and ties, the touched-cell check, equivalence, the
-scan shift from the chain view and the four-state check. `make views` built
-both revisions' views in the development build, whose layouts are
-byte-identical to the clean checkout's, and `make check-views` passed (worst
-model difference 11.2 ps against 20 ps). `make releases` rebuilt releases 1.0 and 1.1 with
-byte-identical DEFs (runs/r23). `.ci/run` on a fresh clone of commit 66950f3,
-with an empty HOME, passed all 32 steps in 19.4 minutes (tools/README.rst).
+Release 1.2 is signed off. A clean checkout of commit 1428a88 built both
+revisions and ran `make signoff SIGNOFF_FLAGS=--release` (runs/r25): base 1.2
+and cold 1.2 each ended SIGNOFF PASS under the release bars, with
+signoff/pending empty, and every own check passed on both layout netlists:
+the layout gate in every mode, the hold-buffer share, the floorplan check
+with spares and ties, the touched-cell check, the TopMetal2 check,
+equivalence, the scan shift from the chain view and the four-state check.
+
+The first clean-checkout run of these layouts (runs/r22) failed parasitics
+on both revisions: OpenRCX, which the sign-off command runs for its
+parasitics, left one pin of a spare cluster's tie net (`spare_138_inv0/A` on
+`tie_low_479_net`) on a node of its own, although the wires join. It reads a
+net's paths in the order the DEF lists them, and the same paths in another
+order extract whole (runs/r24). The final DEFs now list each net with a
+four-way junction in connection order (doc/plan.rst, Wire order), which
+changes no shape; `make test-wire-order` shows the split as routed and the
+joined net in order.
+
+`make views` built both revisions' views from the development build, whose
+layouts are byte-identical to the clean checkout's, and `make check-views`
+passed (worst model difference 11.2 ps against 20 ps). `make releases`
+rebuilt releases 1.0 and 1.1 with byte-identical DEFs (runs/r23, and again
+in the clean checkout of runs/r25). `.ci/run`
+on a fresh clone of commit 1428a88, with an empty HOME, passed all 33 steps in
+21.3 minutes (tools/README.rst).
 
 Weak points: the core_clk gate group's skew at slow is 145.0 ps on base 1.2
 and 147.2 ps on cold 1.2, margins of 5 and 2.8 ps against 150 ps. Base 1.2
 has 1,046 hold cells against 84 in release 1.1, 619 of them added by the
 routed repair in func; we did not trace which clock arrivals they answer. A removed spare cluster is found
 by the floorplan check only through the gap in the cluster numbers. The
-four-state check holds the streams idle. The kit's extra DRC rules and the
+four-state check holds the streams idle. The wire order's rule is drawn from
+the one split net seen; a net that the extractor misreads in another pattern
+would show first in the sign-off command's parasitics check, since the flow
+does not test its own extraction for split nets. The kit's extra DRC rules and the
 density check were not run. The RTL is frozen at commit 54e4a40 (doc/plan.rst,
 RTL freeze).
 
@@ -133,7 +140,7 @@ tools/README.rst names the tools, their versions and which one runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, algorithm check, case regeneration, the sign-off command's lock, design, bench, mutant and coverage checks, base 1.2 from synthesis to the final stage and the early sign-off run on its placement, the cold-grade ECO on it, and on both 1.2 revisions the layout gate in every mode, hold-buffer share, floorplan check with spares and ties, touched cells, split-net wiring, equivalence, scan shift from the chain view and the four-state check, then the self-tests of the own checks; steps run side by side as a graph (tools/README.rst) |
+| `make ci` | the test command: model tests, algorithm check, case regeneration, the sign-off command's lock, design, bench, mutant and coverage checks, base 1.2 from synthesis to the final stage and the early sign-off run on its placement, the cold-grade ECO on it, and on both 1.2 revisions the layout gate in every mode, hold-buffer share, floorplan check with spares and ties, touched cells, split-net wiring, equivalence, scan shift from the chain view and the four-state check, then the self-tests of the own checks and the wire order case; steps run side by side as a graph (tools/README.rst) |
 | `make synth`, `make floorplan` | synthesis and base 1.0's floorplan, which base 1.2 starts from |
 | `make place-12`, ... `make final-12`, `make gds-12` | base 1.2 stage by stage (place, cts, route, repair, final) in `build/ppc_rx_12`, each rerun only when its inputs change |
 | `make eco-12`, `make eco-12-gds` | the cold-grade ECO on base 1.2, to `build/ppc_rx_cold_12` |
