@@ -61,7 +61,12 @@ Figures
 -------
 
 Sign-off figures of the clean-checkout runs (runs R25), beside release 1.1's
-(runs R18). They equal those of R22, whose layouts had the same shapes. Skew, hold cells and touched cells come from the flow's reports
+(runs R18). They equal those of R22, whose layouts had the same shapes.
+Cold 1.2's ECO touches 92 more cells than cold 1.1's: 76 more slew buffers,
+since base 1.2's first round found 785 nets over the cold limit against
+710, and 38 more hold buffers, which answer misses made by the ECO's own
+transition repair, since neither base has an end under the ECO's hold target
+before it (runs R20). Skew, hold cells and touched cells come from the flow's reports
 and the project's checks of the same builds.
 
 .. list-table::

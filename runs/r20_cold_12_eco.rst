@@ -49,7 +49,15 @@ hold buffers            2          40
 - Base 1.2's tree was evened out on the global routes, and its fast hold
   reads +0.075 ns with 40 ps, against +0.076 ns on base 1.1. The 20 ps more
   uncertainty needed 38 more hold cells than on base 1.1. We did not trace
-  which ends they serve.
+  which ends they serve. (Measured later, at commit ab55442: the flow's
+  timer at fast, on each base's final database with the cold functional
+  SDC, finds no end under the ECO's hold target of 0.02 ns on either base,
+  and 3 ends under 0.06 ns on base 1.1 against 4 on base 1.2; 279 against
+  364 under 0.12 ns. So the uncertainty alone needs no hold cell on either
+  base: each hold cell answers a miss that the ECO's own transition repair
+  made, and base 1.2's first round changed 732 cells in that repair against
+  674 on base 1.1, with 21 hold cells after it against 1. Which slew fixes
+  made the misses was not traced.)
 - No spare or tie cell was touched, and no tie net changed, since spare gates
   and flops are ``dont_touch`` and tie nets are ``dont_touch`` in the base's
   database, which the ECO reads.
