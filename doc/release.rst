@@ -62,7 +62,8 @@ Figures
 
 Sign-off figures of the clean-checkout runs (runs R25), beside release 1.1's
 (runs R18). They equal those of R22, whose layouts had the same shapes.
-Cold 1.2's ECO touches 92 more cells than cold 1.1's: 76 more slew buffers,
+Cold 1.2's ECO touches 92 more cells than cold 1.1's (818 against 726): it
+resizes 22 fewer (409 against 431) and adds 114 more, 76 more slew buffers,
 since base 1.2's first round found 785 nets over the cold limit against
 710, and 38 more hold buffers, which answer misses made by the ECO's own
 transition repair, since neither base has an end under the ECO's hold target
