@@ -128,11 +128,19 @@ set spine_driver [dict create A $root_net M $root_net C ""]
 foreach {band rib_y x0 x1 join_x} $bands {
   set driver_net [dict get $spine_driver $band]
   if {$driver_net eq ""} { set driver_net $hub_net }
+  # A second spine buffer beside the first shares its loads, since one
+  # net takes at most trunk_fanout of them and band C's spine net alone had
+  # nine (runs/r30).
+  set twin [new_cell $trunk_cell clock_spine_${band}_b $join_x $rib_y]
+  [$twin findITerm A] connect $driver_net
+  set twin_net [new_net clock_spine_${band}_b_out]
+  [$twin findITerm X] connect $twin_net
   set hub [new_cell $trunk_cell clock_spine_$band $join_x $rib_y]
   [$hub findITerm A] connect $driver_net
   set hub_net [new_net clock_spine_${band}_out]
   [$hub findITerm X] connect $hub_net
   dict set trunk $hub_net [list $join_x $rib_y]
+  dict set trunk $twin_net [list $join_x $rib_y]
   foreach {side step} {west -1 east 1} {
     set from $hub_net
     set index 0
@@ -149,18 +157,40 @@ foreach {band rib_y x0 x1 join_x} $bands {
   }
 }
 
+# A trunk net takes at most trunk_fanout loads, the Liberty limit: a load
+# goes to the nearest trunk net of its band that still has room (two spine
+# buffers drove nine loads on the first layouts, runs/r30).
 proc nearest_trunk {x y} {
   set best ""
   set best_distance 1e12
   dict for {net place} $::trunk {
     lassign $place tx ty
     if {[band_of $ty] ne [band_of $y]} continue
+    if {[llength [$net getITerms]] > $::trunk_fanout} continue
     set distance [expr {abs($tx - $x) + abs($ty - $y)}]
     if {$distance < $best_distance} { set best $net; set best_distance $distance }
   }
+  if {$best eq ""} { error "no trunk net with room for a load at $x $y" }
   return $best
 }
 
+set taps {}
+# Lane gates are taps of their own, moved to their registers' centroid.
+# They join the trunk first, since the latest of them sets every tap's
+# target, then the SRAM gates and the taps.
+foreach inst $lane_gates {
+  set sx 0.0; set sy 0.0; set count 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load getInst] eq $inst} continue
+    lassign [$load getAvgXY] - lx ly
+    set sx [expr {$sx + $lx}]; set sy [expr {$sy + $ly}]; incr count
+  }
+  set x [expr {$sx / $count}]
+  set y [expr {$sy / $count}]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  [$inst findITerm CLK] connect [nearest_trunk [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  dict set taps [$inst getName] [list [[$inst findITerm GCLK] getNet] lane]
+}
 # SRAM gates join the trunk directly.
 foreach inst $sram_gates {
   lassign [[$inst findITerm CLK] getAvgXY] - x y
@@ -170,7 +200,6 @@ foreach inst $sram_gates {
 # TAPS
 # Each band's registers, in order of x, are cut into taps of about
 # tap_sinks registers.
-set taps {}
 foreach {band rib_y x0 x1 join_x} $bands {
   set members {}
   foreach iterm $registers {
@@ -197,20 +226,6 @@ foreach {band rib_y x0 x1 join_x} $bands {
   }
 }
 
-# Lane gates are taps of their own, moved to their registers' centroid.
-foreach inst $lane_gates {
-  set sx 0.0; set sy 0.0; set count 0
-  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$load getInst] eq $inst} continue
-    lassign [$load getAvgXY] - lx ly
-    set sx [expr {$sx + $lx}]; set sy [expr {$sy + $ly}]; incr count
-  }
-  set x [expr {$sx / $count}]
-  set y [expr {$sy / $count}]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  [$inst findITerm CLK] connect [nearest_trunk [expr {$x / $dbu}] [expr {$y / $dbu}]]
-  dict set taps [$inst getName] [list [[$inst findITerm GCLK] getNet] lane]
-}
 dict for {name value} $taps { puts "clock_tree: tap $name [lindex $value 1]" }
 
 # The trunk keeps the default wire rule. With double width and spacing on
@@ -247,9 +262,61 @@ estimate_parasitics -placement
 # ahead of that tree below.
 set tap_nets [lmap value [dict values $taps] { [lindex $value 0] getName }]
 lappend tap_nets [[[$block findBTerm reg_clk] getNet] getName]
+# Without a fanout limit in the constraints the tree builder put up to 23
+# first-level buffers under one tap net (runs/r30). With the Liberty limit
+# set here it keeps every net of the tree to eight loads.
+set_max_fanout $cts_cluster_size [current_design]
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $tree_cells -sink_clustering_buffer $leaf_cell \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $leaf_diameter -max_skew $tree_max_skew \
   -max_slew $leaf_slew
+detailed_placement
+estimate_parasitics -placement
+
+# FANOUT UNDER THE TAPS
+# Should the tree builder still leave a clock net over the Liberty fanout
+# limit of 8, its loads are halved across the longer side of their box until
+# each part has at most cts_cluster_size, and each part gets a split_cell
+# at its centroid. The balance below sizes these with the tap's other top
+# buffers.
+proc split_parts {loads} {
+  if {[llength $loads] <= $::cts_cluster_size} { return [list $loads] }
+  set xs [lmap l $loads { lindex $l 0 }]
+  set ys [lmap l $loads { lindex $l 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_parts [lrange $sorted 0 [expr {$half - 1}]]] [split_parts [lrange $sorted $half end]]
+}
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driven 1; continue }
+    lassign [$iterm getAvgXY] - x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {!$driven || [llength $loads] <= $cts_cluster_size} continue
+  foreach part [split_parts $loads] {
+    set pins [lmap l $part {
+      set iterm [lindex $l 2]
+      get_pins [string map {[ \\[ ] \\] $ \\$} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }]
+    set buffer [get_full_name [insert_buffer -buffer_cell $split_cell -load_pins $pins \
+      -buffer_name clock_split -net_name clock_split]]
+    set cx [expr {round([tcl::mathop::+ {*}[lmap l $part { lindex $l 0 }]] / double([llength $part]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap l $part { lindex $l 1 }]] / double([llength $part]))}]
+    set inst [$block findInst $buffer]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    incr split_count
+  }
+  puts "clock_tree: [$net getName] had [llength $loads] loads, now [expr {[llength [$net getITerms]] - 1}]"
+}
+puts "clock_tree: $split_count buffers split nets over the fanout limit"
 detailed_placement
 estimate_parasitics -placement
 

@@ -81,7 +81,17 @@ if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) in {1.2 1.3}} {
 unset_case_analysis [get_ports $test_enables]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 read_constraints_after_tree
-if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.3"} { buffer_register_outputs $block }
+if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.3"} {
+  buffer_register_outputs $block
+  # Registers keep their size, so that no clock pin moves after the tree
+  # was evened out (runs/r28, T6).
+  set held_registers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend held_registers $inst }
+  }
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  foreach inst $held_registers { $inst setDoNotTouch 0 }
+}
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options
 if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) in {1.2 1.3}} {
   source [file join $flow_dir test_modes.tcl]

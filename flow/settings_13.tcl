@@ -10,6 +10,7 @@
 # spine stays in channels on Metal4, the ribs on Metal5 above the rows.
 set trunk_cell sg13g2_buf_16
 set trunk_segment 1100.0          ;# um between rib buffers
+set trunk_fanout 8                ;# loads on one trunk net, the Liberty fanout limit
 
 # TAPS
 # Each band's registers behind no gate are split by x into taps of about
@@ -27,6 +28,7 @@ set leaf_diameter 100.0           ;# um, largest span of one leaf's registers
 set leaf_slew 0.18                ;# ns at the slow corner, about 0.12 ns at typical against 0.15
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_max_skew 0.05
+set split_cell sg13g2_buf_8       ;# takes up to eight of the first-level buffers of a tap net over the fanout limit
 
 # BALANCE
 # Taps and lane gates are brought to the latest of them at the slow corner
@@ -56,5 +58,15 @@ set route_skew_target_fast 0.090
 set route_skew_guard 0.125
 
 # REGISTERS AHEAD OF THE COLD ECO
-set register_slew 0.45            ;# ns at slow on placement estimates, under the cold ECO's 0.68 ns target once routed
+# At 0.45 ns, 445 flops sized _1 still came out over 0.55 ns once routed
+# and took an output buffer in the repair stage (runs/r30).
+set register_slew 0.35            ;# ns at slow on placement estimates, under the cold ECO's 0.68 ns target once routed
 set register_upsize {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+
+# SETUP MARGIN
+# The global routes read base 1.3's func setup at slow 0.28 ns better than
+# the extracted routes did, so no stage before the routed repair saw a
+# miss, and the layout ended at +0.156 ns (runs/r30). The routed repair
+# therefore repairs setup on the extracted routes to this margin, so that
+# base 1.3 and cold 1.3 keep release 1.3's +0.30 ns.
+set setup_margin 0.40
