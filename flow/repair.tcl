@@ -43,6 +43,18 @@ if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.3"} {
   source $::env(FLOW_HOLD_HOOK)
   set hold_options $::hold_repair_options
 }
+
+# SKEW ON THE ROUTED TREE OF BASE 1.3
+# Base 1.3's taps came out up to 100 ps apart in mean arrival once routed,
+# where they had been within 60 ps on the global routes, and a resize three
+# levels above a leaf reaches no tap (runs/r30). Here every buffer up to
+# eight levels above a leaf may be resized, which reaches the tap buffers
+# and the pads ahead of them, and each group is evened out to 100 ps at
+# slow and then at fast, a fast-corner step standing only while slow stays
+# within 110 ps.
+set repair_skew_target 0.100
+set repair_skew_guard 0.110
+set repair_skew_levels 8
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 read_constraints_after_tree
 read_extracted $::env(FLOW_SPEF)
@@ -69,9 +81,17 @@ proc cell_state {block} {
 remove_fillers
 set before [cell_state $block]
 global_route -start_incremental
+if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.3"} {
+  set clock_skew_target $repair_skew_target
+  set clock_skew_levels $repair_skew_levels
+}
 source [file join $flow_dir clock_skew.tcl]
 if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) in {1.2 1.3}} {
   source [file join $flow_dir settings_12.tcl]
+  if {$::env(FLOW_STEPPING) eq "1.3"} {
+    set clock_skew_target_fast $repair_skew_target
+    set clock_skew_guard $repair_skew_guard
+  }
   source [file join $flow_dir clock_skew_fast.tcl]
 }
 # The functional constraints hold the scan and test enables by case
@@ -89,7 +109,7 @@ if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.3"} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend held_registers $inst }
   }
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp {*}$::setup_repair_options
   foreach inst $held_registers { $inst setDoNotTouch 0 }
 }
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options
