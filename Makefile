@@ -197,7 +197,7 @@ signoff-13:
 signoff-base-13: gds-13 picture $(BUILD)/final.def
 	$(call try,base 1.3 sign-off run,signoff run signoff/$(DESIGN)_13.toml -j 10 $(SIGNOFF_FLAGS))
 	$(call try,base 1.3 split nets,python3 scripts/net_connectivity.py $(BASE_13)/final.def $(SPLIT_NETS))
-	$(call try,base 1.3 layout gate,python3 scripts/layout_gate.py --build $(BASE_13) --modes shift$(comma)capture --prefix base13/)
+	$(call try,base 1.3 layout gate,python3 scripts/layout_gate.py --build $(BASE_13) --routed trim --modes shift$(comma)capture --prefix base13/)
 	$(call try,base 1.3 hold share,python3 scripts/check_hold_share.py $(BASE_13)/final.def)
 	$(call try,base 1.3 floorplan,python3 scripts/check_floorplan.py $(BASE_13)/final.def $(SPARE_CHECK_13) --spef $(BASE_13)/final_slow.spef)
 	$(call try,base 1.3 TopMetal2,$(PYTHON_EXE) scripts/check_topmetal2.py $(BASE_13)/final.gds)

@@ -1078,7 +1078,14 @@ register.
 - The tree builder builds each tap's tree with buf_2 leaves of up to eight
   registers within 100 um and a slew aim of 0.18 ns at slow (about 0.12 ns at
   typical, against the 150 ps limit), and buf_2 to buf_8 above them, four to
-  five levels below the tap. It builds the ``reg_clk`` tree in the same run,
+  five levels below the tap. The Liberty fanout limit of 8 is set in the
+  constraints for that run: without it the tree builder put up to 23
+  first-level buffers under a tap net (runs/r30). Any clock net still over
+  the limit would be split by a buffer at each half of its loads' box; on
+  base 1.3 none is. Each trunk net takes at most eight loads, the nearest
+  net of its band with room, and each band's spine point has two buf_16 side
+  by side, since band C's spine net alone had nine loads. The lane gates join
+  the trunk first, since the latest of them sets the taps' target. It builds the ``reg_clk`` tree in the same run,
   and delay cells then go in ahead of that tree, as in base 1.2, until the
   register port's mean arrival is within a quarter of a delay cell of the
   core registers'.
@@ -1102,16 +1109,20 @@ unshared part of its clock paths (5% early and late of about 2.5 ns), a path
 within a tap about 0.1 ns.
 
 Before the tap trees are built, every register whose output slew on
-placement estimates is over 0.45 ns at slow gets the larger flop (614 of
-them, spares left out), and the repair stage buffers each register output
-still over 0.55 ns once routed (503 on base 1.3), which leaves the register
-and its clock pin in place. The cold-grade ECO holds the tree's wires and stops where it would size
+placement estimates is over 0.35 ns at slow gets the larger flop (1,142 of
+them, spares left out; at 0.45 ns, 614 were, and 445 flops sized _1 still
+came out over 0.55 ns once routed, runs/r30), and the repair stage buffers
+each register output still over 0.55 ns once routed, which leaves the
+register and its clock pin in place. The cold-grade ECO holds the tree's wires and stops where it would size
 up a register, whose clock pin then moves; on the first layout it sized up
 one at 0.679 ns against its 0.68 ns target (runs/r28).
 
 The route stage then evens each group out on the global routes to 90 ps at
-slow and at fast, as base 1.2's does to 125 ps, and the routed repair keeps
-base 1.2's 125 ps. The repair stage holds the wires of the trunk, its delay
+slow and at fast, as base 1.2's does to 125 ps. The routed repair evens each
+group out to 100 ps at slow and then at fast, a fast step standing only
+while slow stays within 110 ps, and may resize any buffer up to eight levels
+above a leaf: that reaches the tap buffers and the pads ahead of them, since
+the taps came out of routing up to 100 ps apart in mean arrival (runs/r30). The repair stage holds the wires of the trunk, its delay
 cells and its taps while it routes its own nets (``flow/hold_tree.tcl``), as
 the cold-grade ECO holds the tree, because the router had moved them and left
 the skew 40 ps wider at the final stage.
@@ -1128,3 +1139,17 @@ spread over 83 ps at fast. Base 1.3 repairs hold only at the ends under the
 margin, as the test modes already did (tools/hooks_hold.tcl), with the margin
 raised to 0.08 ns because an end repaired to 0.05 ns came out 2 ps short at
 fast once the repair's nets were routed again.
+
+Setup margin
+~~~~~~~~~~~~
+
+Release 1.3 keeps +0.30 ns of func setup at slow on both revisions, since
+the cold-grade ECO repairs slew alone and no setup repair follows it. On
+base 1.3's first layouts the global routes read setup 0.28 ns better than
+the extracted routes, so no stage before the routed repair saw a miss, and
+the layout ended at +0.156 ns on a lane's product register, whose operand
+reached its multiplier through eight buf_1 repair buffers (runs/r30). The
+routed repair therefore repairs setup on the extracted routes to a margin
+of 0.40 ns, by sizing and buffering alone: registers keep their size, so
+that no clock pin moves after the tree is evened out, and no cell moves
+(tools/hooks_hold.tcl gives the tool's own options for that).

@@ -9,12 +9,14 @@ ENV_13 = FLOW_BUILD=$(BASE_13) FLOW_SDC=$(SDC_FUNC) FLOW_HOOKS=$(PNR_HOOKS) FLOW
 TREE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/settings_12.tcl flow/settings_13.tcl flow/clock_tree.tcl flow/clock_report.tcl
 SPARE_LIST_13 := signoff/$(DESIGN)_13.spares
 BALANCE_SCRIPTS := flow/settings_13.tcl flow/hold_tree.tcl
+TRIM_SCRIPTS := flow/setup.tcl flow/trim.tcl
 
-.PHONY: place-13 cts-13 route-13 repair-13 final-13 gds-13 spare-list-13
+.PHONY: place-13 cts-13 route-13 repair-13 trim-13 final-13 gds-13 spare-list-13
 place-13: $(BASE_13)/place.def
 cts-13: $(BASE_13)/cts.def
 route-13: $(BASE_13)/route.def
 repair-13: $(BASE_13)/repair.def
+trim-13: $(BASE_13)/trim.def
 final-13: $(BASE_13)/final.def
 gds-13: $(BASE_13)/final.gds
 
@@ -30,8 +32,11 @@ $(BASE_13)/route.stamp: $(BASE_13)/cts.def FORCE
 $(BASE_13)/repair.stamp: $(BASE_13)/route.def FORCE
 	$(call stamp,$(BASE_13)/route.def $(REPAIR_SCRIPTS) $(MODE_SCRIPTS) $(SKEW_SCRIPTS) $(BALANCE_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_13))
 
-$(BASE_13)/final.stamp: $(BASE_13)/repair.def FORCE
-	$(call stamp,$(BASE_13)/repair.def $(FINAL_SCRIPTS) $(MODE_SCRIPTS) $(WIRE_ORDER) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_13))
+$(BASE_13)/trim.stamp: $(BASE_13)/repair.def FORCE
+	$(call stamp,$(BASE_13)/repair.def $(TRIM_SCRIPTS) $(MODE_SCRIPTS) $(SKEW_SCRIPTS) $(BALANCE_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_13))
+
+$(BASE_13)/final.stamp: $(BASE_13)/trim.def FORCE
+	$(call stamp,$(BASE_13)/trim.def $(FINAL_SCRIPTS) $(MODE_SCRIPTS) $(WIRE_ORDER) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_13))
 
 # SCAN, GRID, PLACEMENT, SPARES AND TIES
 # The spare stage's list of every spare cell, which the floorplan check
@@ -73,9 +78,19 @@ $(BASE_13)/repair.def: $(BASE_13)/repair.stamp
 	@grep -h '^repair:\|^skew:.*resized' $(BASE_13)/repair.log
 	@cat $(BASE_13)/reports/repair_in_slack.rpt
 
+# TRIM OF THE ROUTED TREE
+# The repair's own wires are extracted, and the tree is evened out once more
+# at its leaves (doc/plan.rst, Clock tree from the floorplan).
+$(BASE_13)/trim.def: $(BASE_13)/trim.stamp
+	$(call extract_in,$(BASE_13),repair)
+	$(ENV_13) FLOW_INPUT=$(BASE_13)/repair.odb FLOW_SPEF=$(BASE_13)/repair $(PNR_RUN) flow/trim.tcl > $(BASE_13)/trim.log 2>&1 \
+	  || { tail -20 $(BASE_13)/trim.log; exit 1; }
+	@grep -h '^trim:\|^skew:.*after' $(BASE_13)/trim.log
+	@cat $(BASE_13)/reports/trim_in_slack.rpt
+
 # FINAL VIEWS AND EXTRACTED TIMING
 $(BASE_13)/final.def: $(BASE_13)/final.stamp
-	$(ENV_13) FLOW_INPUT=$(BASE_13)/repair.odb $(PNR_RUN) flow/final.tcl > $(BASE_13)/final.log 2>&1 || { tail -20 $(BASE_13)/final.log; exit 1; }
+	$(ENV_13) FLOW_INPUT=$(BASE_13)/trim.odb $(PNR_RUN) flow/final.tcl > $(BASE_13)/final.log 2>&1 || { tail -20 $(BASE_13)/final.log; exit 1; }
 	python3 $(WIRE_ORDER) $@
 	$(call extract_in,$(BASE_13),final)
 	$(call report_in,$(BASE_13),,$(ENV_13))

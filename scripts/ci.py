@@ -364,7 +364,7 @@ def main():
               final, THREADS, [f'{BASE}/final.v'])
     graph.add('base 1.3 scan shift', in_revision(BASE, 'scan', f'SCAN_NETLIST={BASE}/final.v', f'SCAN_THREADS={THREADS}'),
               final, THREADS, [f'{BASE}/final.v'])
-    graph.add('base 1.3 layout gate', command('python3', 'scripts/layout_gate.py', '--build', BASE,
+    graph.add('base 1.3 layout gate', command('python3', 'scripts/layout_gate.py', '--build', BASE, '--routed', 'trim',
                                               '--modes', 'shift,capture', '--prefix', 'base13/'), final)
     graph.add('base 1.3 hold-buffer share', command('python3', 'scripts/check_hold_share.py', f'{BASE}/final.def'),
               final, inputs=[f'{BASE}/final.def'])

@@ -1,0 +1,121 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir settings_12.tcl]
+source [file join $flow_dir settings_13.tcl]
+source $::env(FLOW_HOLD_HOOK)
+set reports $build/reports
+file mkdir $reports
+
+# TRIM OF THE ROUTED TREE (base 1.3)
+# The routed repair evens the tree out on the extracted wires of the route
+# stage and then routes its own nets again. On base 1.3 that left the
+# core_clk group at 102.9 ps at slow, and the final stage, extracted once
+# more, read 163.8 ps: inner tree buffers that the repair had sized up
+# (buf_8 to buf_16) were legalized elsewhere, their nets routed again, and
+# the leaves below them moved by up to 60 ps (runs/r31). This stage reads
+# the repair's own extraction and evens each group out once more, with
+# only the leaf buffers and their drivers resized, whose nets are short, and
+# then repairs the hold ends that the change leaves under the margin. New
+# and resized cells are legalized with every other cell locked, and only
+# their nets are routed again, with the trunk and tap wires held.
+set trim_skew_target 0.100        ;# ns, each group at slow, then at fast
+set trim_skew_guard 0.110         ;# ns, slow-corner skew that a fast-corner step may not pass
+set trim_skew_levels 1            ;# the leaf buffer and its driver
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+read_constraints_after_tree
+read_extracted $::env(FLOW_SPEF)
+report_slacks trim_in
+
+# Each cell's master, place, status and signal nets.
+proc cell_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus] $nets]
+  }
+  return $state
+}
+
+remove_fillers
+set before [cell_state $block]
+global_route -start_incremental
+
+# SKEW
+set clock_skew_target $trim_skew_target
+set clock_skew_levels $trim_skew_levels
+source [file join $flow_dir clock_skew.tcl]
+set clock_skew_target_fast $trim_skew_target
+set clock_skew_guard $trim_skew_guard
+source [file join $flow_dir clock_skew_fast.tcl]
+
+# HOLD
+# Only the ends under the margin, as in every hold repair of base 1.3.
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$::hold_repair_options
+source [file join $flow_dir test_modes.tcl]
+repair_test_mode_holds
+
+# Only new and resized cells are legalized; the rest stay where they are.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 3]
+  }
+}
+
+# Every net of a new, resized or moved cell is routed again.
+set after [cell_state $block]
+set reroute {}
+set moved 0.0
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    foreach net_name [lindex $state 4] { dict set reroute $net_name 1 }
+  } elseif {[lrange $state 0 2] ne [lrange [dict get $after $name] 0 2] ||
+            [lindex $state 4] ne [lindex [dict get $after $name] 4]} {
+    foreach net_name [concat [lindex $state 4] [lindex [dict get $after $name] 4]] { dict set reroute $net_name 1 }
+    lassign [lindex $state 1] x0 y0
+    lassign [lindex [dict get $after $name] 1] x1 y1
+    set moved [expr {max($moved, (abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]))}]
+  }
+}
+dict for {name state} $after {
+  if {![dict exists $before $name]} {
+    foreach net_name [lindex $state 4] { dict set reroute $net_name 1 }
+  }
+}
+dict for {name flag} $reroute {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts [format "trim: %d cells new or resized, %d nets to route again, largest move %.2f um" \
+  [llength $changed] [dict size $reroute] $moved]
+global_route -end_incremental
+
+# ANTENNAS, FILL AND DETAILED ROUTE
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement
+filler_placement $fill_cells
+global_connect
+check_placement
+source [file join $flow_dir hold_tree.tcl]
+set held_tree [hold_clock_wires $block]
+detailed_route -output_drc $reports/trim_drc.rpt -verbose 1
+release_clock_wires $held_tree
+check_antennas -report_file $reports/trim_antennas.rpt
+
+save_stage trim 1
