@@ -1118,11 +1118,21 @@ up a register, whose clock pin then moves; on the first layout it sized up
 one at 0.679 ns against its 0.68 ns target (runs/r28).
 
 The route stage then evens each group out on the global routes to 90 ps at
-slow and at fast, as base 1.2's does to 125 ps. The routed repair evens each
-group out to 100 ps at slow and then at fast, a fast step standing only
-while slow stays within 110 ps, and may resize any buffer up to eight levels
-above a leaf: that reaches the tap buffers and the pads ahead of them, since
-the taps came out of routing up to 100 ps apart in mean arrival (runs/r30). The repair stage holds the wires of the trunk, its delay
+slow and at fast, as base 1.2's does to 125 ps. A first routed repair evened
+each group out to 100 ps at slow and then at fast, a fast step standing only
+while slow stayed within 110 ps, and could resize any buffer up to eight levels
+above a leaf. That brought the taps, which had come out of routing up to
+100 ps apart in mean arrival (runs/r30), within 47 ps; but inner tree buffers
+that it sized up from buf_8 to buf_16 were legalized elsewhere with their
+nets routed again, and the repair's 102.9 ps read 163.8 ps at the final stage
+(runs/r31). So the routed repair first sizes each tap's last pad and tap
+buffer alone to bring the tap's mean arrival to the taps' mean at both
+corners, and then evens each group out at the leaves and the two levels
+above them to 110 ps at slow and at fast. A trim stage (``flow/trim.tcl``)
+then extracts the repair's wires and evens each group out once more in the
+same way, repairs the hold ends that this leaves under the margin, and
+routes only the nets of the cells it changed, with the trunk and tap wires
+held. The repair stage holds the wires of the trunk, its delay
 cells and its taps while it routes its own nets (``flow/hold_tree.tcl``), as
 the cold-grade ECO holds the tree, because the router had moved them and left
 the skew 40 ps wider at the final stage.

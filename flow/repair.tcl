@@ -47,14 +47,83 @@ if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.3"} {
 # SKEW ON THE ROUTED TREE OF BASE 1.3
 # Base 1.3's taps came out up to 100 ps apart in mean arrival once routed,
 # where they had been within 60 ps on the global routes, and a resize three
-# levels above a leaf reaches no tap (runs/r30). Here every buffer up to
-# eight levels above a leaf may be resized, which reaches the tap buffers
-# and the pads ahead of them, and each group is evened out to 100 ps at
-# slow and then at fast, a fast-corner step standing only while slow stays
-# within 110 ps.
-set repair_skew_target 0.100
-set repair_skew_guard 0.110
-set repair_skew_levels 8
+# levels above a leaf reaches no tap (runs/r30). Resizes up to eight levels
+# above a leaf brought the taps within 47 ps, but inner buffers sized up from
+# buf_8 to buf_16 were legalized elsewhere, their nets routed again, and the
+# leaves below them came out up to 60 ps later (runs/r31). So each tap's
+# last pad and tap buffer alone are first sized to bring the tap's mean
+# arrival to the taps' mean at both corners, and then each group is evened
+# out at the leaves and the two levels above them, to 110 ps at slow and at
+# fast, a fast-corner step standing only while slow stays within 120 ps.
+set repair_skew_target 0.110
+set repair_skew_guard 0.120
+proc tap_sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend pins [get_pins [string map {[ \\[ ] \\] $ \\$} [$inst getName]]/[[$iterm getMTerm] getName]]
+    } elseif {![[$inst getMaster] isBlock] && [$inst findITerm X] ne "NULL"} {
+      lappend pins {*}[tap_sink_pins [[$inst findITerm X] getNet]]
+    }
+  }
+  return $pins
+}
+proc align_taps {block} {
+  set corners [dict keys $::corners]
+  set samples {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_tap_* [$inst getName]]} continue
+    set pins [tap_sink_pins [[$inst findITerm X] getNet]]
+    set step [expr {max(1, [llength $pins] / 64)}]
+    dict set samples [$inst getName] [lmap index [lsearch -all $pins *] { if {$index % $step} continue; lindex $pins $index }]
+  }
+  proc tap_means {name} {
+    lmap corner [dict keys $::corners] {
+      set pins [dict get $::align_samples $name]
+      expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin $corner }]] / [llength $pins]}
+    }
+  }
+  set ::align_samples $samples
+  set means {}
+  dict for {name pins} $samples { dict set means $name [tap_means $name] }
+  set targets [lmap index {0 1} {
+    expr {[tcl::mathop::+ {*}[lmap m [dict values $means] { lindex $m $index }]] / [dict size $means]}
+  }]
+  proc tap_error {name targets} {
+    lassign [tap_means $name] slow fast
+    expr {max(abs($slow - [lindex $targets 0]), abs($fast - [lindex $targets 1]))}
+  }
+  set resized 0
+  dict for {name pins} $samples {
+    set tap [$block findInst $name]
+    set driver NULL
+    foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set candidates [list $name $::tap_cells]
+    if {$driver ne "NULL" && [string match clock_pad* [$driver getName]]} {
+      lappend candidates [$driver getName] $::trim_cells
+    }
+    set before [tap_error $name $targets]
+    foreach {cell cells} $candidates {
+      set original [[[$block findInst $cell] getMaster] getName]
+      set best [list $original [tap_error $name $targets]]
+      foreach master $cells {
+        if {$master eq $original} continue
+        replace_cell $cell $master
+        set error [tap_error $name $targets]
+        if {$error < [lindex $best 1] - 0.002} { set best [list $master $error] }
+      }
+      replace_cell $cell [lindex $best 0]
+      if {[lindex $best 0] ne $original} { incr resized }
+    }
+    puts [format "skew: tap %s %.1f ps from the taps' mean, then %.1f ps" $name [expr {1000 * $before}] \
+      [expr {1000 * [tap_error $name $targets]}]]
+  }
+  puts "skew: $resized tap buffers and pads resized"
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 read_constraints_after_tree
 read_extracted $::env(FLOW_SPEF)
@@ -82,8 +151,8 @@ remove_fillers
 set before [cell_state $block]
 global_route -start_incremental
 if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) eq "1.3"} {
+  align_taps $block
   set clock_skew_target $repair_skew_target
-  set clock_skew_levels $repair_skew_levels
 }
 source [file join $flow_dir clock_skew.tcl]
 if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) in {1.2 1.3}} {

@@ -12,14 +12,13 @@ file mkdir $reports
 # more, read 163.8 ps: inner tree buffers that the repair had sized up
 # (buf_8 to buf_16) were legalized elsewhere, their nets routed again, and
 # the leaves below them moved by up to 60 ps (runs/r31). This stage reads
-# the repair's own extraction and evens each group out once more, with
-# only the leaf buffers and their drivers resized, whose nets are short, and
-# then repairs the hold ends that the change leaves under the margin. New
+# the repair's own extraction and evens each group out once more, at the
+# leaves and the three levels above them, and then repairs the hold ends that the change leaves under the margin. New
 # and resized cells are legalized with every other cell locked, and only
 # their nets are routed again, with the trunk and tap wires held.
-set trim_skew_target 0.100        ;# ns, each group at slow, then at fast
-set trim_skew_guard 0.110         ;# ns, slow-corner skew that a fast-corner step may not pass
-set trim_skew_levels 1            ;# the leaf buffer and its driver
+set trim_skew_target 0.110        ;# ns, each group at slow, then at fast
+set trim_skew_guard 0.120         ;# ns, slow-corner skew that a fast-corner step may not pass
+set trim_skew_levels 3            ;# the leaf buffer and the three levels above it, as in the repair
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
