@@ -49,8 +49,18 @@ global_route -start_incremental
 set clock_skew_target $trim_skew_target
 set clock_skew_levels $trim_skew_levels
 source [file join $flow_dir clock_skew.tcl]
+# A fast-corner step stands while the slow corner stays within the guard,
+# or within what the slow pass left where that is wider: the routed repair's
+# guard of 120 ps, under the 122.6 ps that its slow pass had left, stopped
+# every fast step (runs/r31).
+set slow_worst 0.0
+dict for {group pins} [clock_groups] {
+  set times [lmap pin $pins { clock_arrival $pin [lindex [dict keys $corners] 0] }]
+  set slow_worst [expr {max($slow_worst, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+}
 set clock_skew_target_fast $trim_skew_target
-set clock_skew_guard $trim_skew_guard
+set clock_skew_guard [expr {max($trim_skew_guard, $slow_worst)}]
+puts [format "trim: fast-corner steps guarded at %.1f ps at slow" [expr {1000 * $clock_skew_guard}]]
 source [file join $flow_dir clock_skew_fast.tcl]
 
 # HOLD
