@@ -19,6 +19,7 @@ file mkdir $reports
 set trim_skew_target 0.110        ;# ns, each group at slow, then at fast
 set trim_skew_guard 0.120         ;# ns, slow-corner skew that a fast-corner step may not pass
 set trim_skew_levels 3            ;# the leaf buffer and the three levels above it, as in the repair
+set trim_early_cells {sg13g2_buf_1 sg13g2_buf_2}
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -62,6 +63,113 @@ set clock_skew_target_fast $trim_skew_target
 set clock_skew_guard [expr {max($trim_skew_guard, $slow_worst)}]
 puts [format "trim: fast-corner steps guarded at %.1f ps at slow" [expr {1000 * $clock_skew_guard}]]
 source [file join $flow_dir clock_skew_fast.tcl]
+
+# EARLY LEAVES
+# The resizes above stop where the earliest leaf can be made no weaker within
+# the slew limit (band A's west tap and the centre strip's fifth on base
+# 1.3, runs/r31). Such a leaf gets a buffer ahead of its input, placed at
+# the leaf, where that widens the group at neither corner. Each trial
+# removes the parent net's wire, which the detailed route below restores.
+proc leaf_driver {pin} {
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+proc group_span {times index} {
+  set values [lmap {pin pair} $times { lindex $pair $index }]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+set slow_corner [lindex [dict keys $corners] 0]
+set fast_corner [lindex [dict keys $corners] end]
+set early_count 0
+dict for {group pins} [clock_groups] {
+  if {[llength $pins] < 2} continue
+  set times {}
+  set leaves {}
+  foreach pin $pins {
+    dict set times [get_full_name $pin] [list [clock_arrival $pin $slow_corner] [clock_arrival $pin $fast_corner]]
+    set driver [leaf_driver $pin]
+    if {$driver ne "NULL" && [lsearch -exact $clock_buffer_sizes [[$driver getMaster] getName]] >= 0} {
+      dict lappend leaves [$driver getName] $pin
+    }
+  }
+  set tried {}
+  while 1 {
+    lassign [group_span $times 0] slow_low slow_high
+    lassign [group_span $times 1] fast_low fast_high
+    set slow_skew [expr {$slow_high - $slow_low}]
+    set fast_skew [expr {$fast_high - $fast_low}]
+    if {$slow_skew <= $trim_skew_target && $fast_skew <= $trim_skew_target} break
+    # The earliest leaf at slow not yet tried that lies below the window.
+    set candidate ""
+    set candidate_low 1e9
+    dict for {leaf leaf_pins} $leaves {
+      if {[dict exists $tried $leaf]} continue
+      set low [tcl::mathfunc::min {*}[lmap pin $leaf_pins { lindex [dict get $times [get_full_name $pin]] 0 }]]
+      if {$low < $slow_high - $trim_skew_target && $low < $candidate_low} { set candidate $leaf; set candidate_low $low }
+    }
+    if {$candidate eq ""} break
+    dict set tried $candidate 1
+    set leaf_inst [$block findInst $candidate]
+    set input [$leaf_inst findITerm A]
+    set parent_net [$input getNet]
+    # Pins whose arrival the new cell can change: those of every leaf on the
+    # same parent net.
+    set affected {}
+    foreach iterm [$parent_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set name [[$iterm getInst] getName]
+      if {[dict exists $leaves $name]} { lappend affected {*}[dict get $leaves $name] }
+    }
+    set best ""
+    foreach cell $trim_early_cells {
+      set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $cell \
+        -load_pins [get_pins [string map {[ \\[ ] \\] $ \\$} $candidate]/A] -buffer_name clock_early -net_name clock_early]]]
+      $buffer setLocation {*}[$leaf_inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set new_net [[$buffer findITerm X] getNet]
+      $new_net setSigType CLOCK
+      set trial $times
+      foreach pin $affected {
+        dict set trial [get_full_name $pin] [list [clock_arrival $pin $slow_corner] [clock_arrival $pin $fast_corner]]
+      }
+      lassign [group_span $trial 0] low high
+      set new_slow [expr {$high - $low}]
+      lassign [group_span $trial 1] low high
+      set new_fast [expr {$high - $low}]
+      # The leaf's earliest register after the change; several leaves may
+      # share the group's earliest arrival, so a step stands if it widens
+      # neither corner and lifts this leaf.
+      set lifted [tcl::mathfunc::min {*}[lmap pin [dict get $leaves $candidate] { lindex [dict get $trial [get_full_name $pin]] 0 }]]
+      if {$new_slow <= $slow_skew + 0.0005 && $new_fast <= $fast_skew + 0.0005 && $lifted > $candidate_low + 0.005 &&
+          ($best eq "" || max($new_slow, $new_fast) < [lindex $best 1])} {
+        set best [list $cell [expr {max($new_slow, $new_fast)}] $trial]
+      }
+      # Taken out again; the best is put back below.
+      $input disconnect
+      $input connect $parent_net
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm X] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+    }
+    if {$best eq ""} continue
+    set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell [lindex $best 0] \
+      -load_pins [get_pins [string map {[ \\[ ] \\] $ \\$} $candidate]/A] -buffer_name clock_early -net_name clock_early]]]
+    $buffer setLocation {*}[$leaf_inst getLocation]
+    $buffer setPlacementStatus PLACED
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    set times [lindex $best 2]
+    incr early_count
+    lassign [group_span $times 0] low high
+    set new_slow [expr {$high - $low}]
+    lassign [group_span $times 1] low high
+    puts [format "skew: %s %s gets a %s ahead, %.1f / %.1f ps to %.1f / %.1f" $group $candidate [lindex $best 0] \
+      [expr {1000 * $slow_skew}] [expr {1000 * $fast_skew}] [expr {1000 * $new_slow}] [expr {1000 * ($high - $low)}]]
+  }
+}
+puts "trim: $early_count early leaves given a buffer ahead"
 
 # HOLD
 # Only the ends under the margin, as in every hold repair of base 1.3.
