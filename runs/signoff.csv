@@ -44,6 +44,21 @@ ppc_rx_12,setup_slack_ns,0.75319
 ppc_rx_12,synth_cells,98798
 ppc_rx_12,timed_endpoints,111818
 ppc_rx_12,wire_length_um,7.00252e+06
+ppc_rx_13,bench_block_cycles,49530
+ppc_rx_13,bench_tready_low_cycles,34129
+ppc_rx_13,cell_area_um2,1.94944e+06
+ppc_rx_13,core_area_um2,6.57587e+06
+ppc_rx_13,die_area_um2,6.61979e+06
+ppc_rx_13,excepted_endpoints,14678
+ppc_rx_13,exceptions,13
+ppc_rx_13,hold_slack_ns,0.07649
+ppc_rx_13,max_delays_ns,47.843
+ppc_rx_13,period_ns,7.843
+ppc_rx_13,power_mw,151.962
+ppc_rx_13,setup_slack_ns,0.416375
+ppc_rx_13,synth_cells,98798
+ppc_rx_13,timed_endpoints,111821
+ppc_rx_13,wire_length_um,6.97807e+06
 ppc_rx_cold,bench_block_cycles,49530
 ppc_rx_cold,bench_tready_low_cycles,34129
 ppc_rx_cold,cell_area_um2,2.00824e+06
@@ -92,3 +107,18 @@ ppc_rx_cold_12,setup_slack_ns,0.750298
 ppc_rx_cold_12,synth_cells,98798
 ppc_rx_cold_12,timed_endpoints,111818
 ppc_rx_cold_12,wire_length_um,7.00527e+06
+ppc_rx_cold_13,bench_block_cycles,49530
+ppc_rx_cold_13,bench_tready_low_cycles,34129
+ppc_rx_cold_13,cell_area_um2,1.95606e+06
+ppc_rx_cold_13,core_area_um2,6.57587e+06
+ppc_rx_cold_13,die_area_um2,6.61979e+06
+ppc_rx_cold_13,excepted_endpoints,14678
+ppc_rx_cold_13,exceptions,13
+ppc_rx_cold_13,hold_slack_ns,0.06875
+ppc_rx_cold_13,max_delays_ns,47.843
+ppc_rx_cold_13,period_ns,7.843
+ppc_rx_cold_13,power_mw,151.988
+ppc_rx_cold_13,setup_slack_ns,0.416423
+ppc_rx_cold_13,synth_cells,98798
+ppc_rx_cold_13,timed_endpoints,111821
+ppc_rx_cold_13,wire_length_um,6.97713e+06
