@@ -1045,6 +1045,13 @@ the clock network, the hold cells and the sizes of data cells:
   so under the cold ECO's 0.68 ns slew target few can be sized down, and none
   were.
 
+Release 1.3 reaches 151.96 mW on base 1.3 and 151.99 mW on cold 1.3
+(runs/r31): the clock network takes 36.0 mW against 38.6 mW and the
+registers 82.4 mW against 83.2 mW, while the combinational class rises by
+0.4 mW with the setup repair to 0.40 ns and the register output buffers.
+Cells sized down where slack allows were not tried, so the target stays
+missed with two attempts made.
+
 More clock gating is the larger lever, and it needs the RTL. The DFE and PLL
 hold 2,786 registers behind no gate, whose data rarely change (12.7 mW, nearly
 all clock-pin energy), and the sample input, symbol output and sequencer
@@ -1096,17 +1103,17 @@ register.
   bring the tap closest to that target at slow and to the taps' mean at fast.
 
 The insertion is set by the latest tap or the SRAM lead, whichever is later.
-The latest SRAM pin sees the edge about 1.06 ns after the port at slow, so
-the lead alone would put the registers at about 2.16 ns, against 2.19 ns on
-base 1.2. On base 1.3 one lane's tree came out nine levels deep (1.84 to
-1.88 ns below its gate) once the larger registers below were placed, and set
-the target at 2.44 ns; the registers' mean insertion at the final stage is
-2.49 ns at slow, and every SRAM leads its registers by 1.40 ns or more. The
-tree is 11 to 20 cells deep: the root, up to two trunk stages, up to ten
-delay cells, the tap buffer and four to nine levels of the tap's tree. Under
-the 5% derates a path between two taps pays about 0.25 ns of setup to the
-unshared part of its clock paths (5% early and late of about 2.5 ns), a path
-within a tap about 0.1 ns.
+The latest SRAM pin sees the edge about 1.07 ns after the port at slow, so
+the lead alone would put the registers at about 2.17 ns, against 2.19 ns on
+base 1.2. On base 1.3 the lane trees set the target at 2.22 ns on the global
+routes, and the registers' mean insertion at the final stage is 2.229 ns at
+slow and 0.969 ns at fast (runs/r31); every SRAM leads its registers by
+1.155 ns or more at slow on the tree stage's global routes. The tree is 11
+to 20 cells deep: the root, up to two trunk stages, up to ten delay cells,
+the tap buffer and four to nine levels of the tap's tree. Under the 5%
+derates a path between two taps pays about 0.22 ns of setup to the unshared
+part of its clock paths (5% early and late of about 2.2 ns), a path within a
+tap about 0.1 ns.
 
 Before the tap trees are built, every register whose output slew on
 placement estimates is over 0.35 ns at slow gets the larger flop (1,142 of
