@@ -122,3 +122,4 @@ ppc_rx_cold_13,setup_slack_ns,0.416423
 ppc_rx_cold_13,synth_cells,98798
 ppc_rx_cold_13,timed_endpoints,111821
 ppc_rx_cold_13,wire_length_um,6.97713e+06
+ppc_rx_cold_13,eco_cells,1107
