@@ -251,7 +251,7 @@ Power recovery
 
 The power recovery job (release 1.3) was reviewed before it was filed, by
 one reviewer with the requirements, the job and the project as released in
-1.2 (PR1 to PR5). Faults that we found while building base 1.3 are P1 on.
+1.2 (PR1 to PR5). Faults that the work found while building base 1.3 are P1 on.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +265,8 @@ one reviewer with the requirements, the job and the project as released in
    * - PR1
      - Cells sized down on base 1.3 to +0.30 ns, judged on the base alone, feed the unchanged cold ECO, which repairs slew to 0.68 ns by slew alone. One of its slew buffers cost a path 0.55 ns on base 1.0, so such a path ends negative on cold 1.3, and every downsized net between 0.68 and 1.2 ns adds a touched cell.
      - serious
-     - A cell is sized down only where its net stays under the cold ECO's slew target with the cold constraints, and each recovery trial is judged on cold 1.3 as well. Of the 615 larger registers most drive 0.4 to 0.7 ns of slew already, so none were sized down (doc/plan.rst, Power recovery, Power).
-     - cold 1.3's sign-off slack; the touched-cell check
+     - A cell is sized down only where its net stays under the cold ECO's slew target with the cold constraints, and each recovery trial is judged on cold 1.3 as well. No cell was sized down in release 1.3; the larger registers (1,142) are there for the cold ECO's sake (doc/plan.rst, Power recovery, Power).
+     - cold 1.3's sign-off slack (+0.416 ns, runs/r31); the touched-cell check
    * - PR2
      - A configuration that includes a revision's and sets ``extra_rules = true`` ends in SIGNOFF ERROR, since common.toml sets the key already; markers listed under ppc_rx_13 would fail the release run, which leaves the extra rules out.
      - serious
@@ -317,3 +317,23 @@ one reviewer with the requirements, the job and the project as released in
      - minor
      - The test takes the trunk net by name (``CLOCK_TRUNK``, base 1.3's ``clock_root_out``) and the first wire segment on any layer.
      - ``make test-clock-wires`` (7 of 7 cases)
+   * - P7
+     - Under a tap of about 850 registers the tree builder put up to 23 first-level buffers, and two spine nets had nine loads: eight clock pins over the Liberty fanout limit of 8, which sign-off's electrical check fails. A buffer level added afterwards split the tree builder's balanced branches unevenly (one tap's halves 73 ps apart).
+     - serious
+     - The fanout limit is set for the tree builder's run, each trunk net takes at most eight loads, and each band's spine point has two buf_16.
+     - sign-off's electrical check (runs/r31, 0 pins over); the layout gate
+   * - P8
+     - Base 1.3's global routes read setup 0.28 ns better than its extracted routes, so no repair before the routed repair saw a miss, and the layout ended at +0.156 ns against release 1.3's +0.30 ns, on an operand carried through eight buf_1 repair buffers.
+     - serious
+     - The routed repair repairs setup to 0.40 ns on the extracted routes by sizing and buffering alone, with registers held.
+     - sign-off's slack on both revisions (+0.416 ns, runs/r31)
+   * - P9
+     - The routed repair judges each tree resize on the wires extracted before it, and inner buffers sized up to buf_16 were legalized elsewhere and rerouted: 102.9 ps after the repair read 163.8 ps at the final stage, over the flow's 150 ps gate.
+     - serious
+     - The repair sizes only each tap's last delay cell and tap buffer and the leaves with two levels above them; a trim stage evens the tree out once more on the repair's own extracted wires and gives early leaves a buffer ahead.
+     - the final clock report of both revisions (runs/r31); the skew target of 110 ps stays missed
+   * - P10
+     - Band A's second spine buffer, added so that no trunk net has more than eight loads, got no load and switches for nothing.
+     - minor
+     - Not mended in release 1.3: the buffer should be made only where a band's loads need it.
+     - listed in runs/r31

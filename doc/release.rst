@@ -11,11 +11,17 @@ database. The RTL stays frozen at 54e4a40, and nothing changes at the
 boundary: base 1.3's frozen check proves the outline, ports, pins, pin order,
 TopVia1 and TopMetal1 unchanged against base 1.0.
 
-Release 1.3 is not signed off. Its layouts are those of commit a1a2ee1,
-built in the development build, and no whole sign-off run was made on them
-(runs R30). Four clean-checkout ``make signoff`` runs on earlier commits were
-stopped on faults that the development build showed first. The misses stand
-in signoff/pending.
+Release 1.3's layouts are those of commit 245294b. A clean checkout built
+both revisions and, pulled to commit 44ad76c, which changes no file that a
+stage reads, ran ``make signoff SIGNOFF_FLAGS=--release`` (runs R31): base
+1.3 ended SIGNOFF PASS under the release bars, every own check passed on
+both layout netlists, and cold 1.3 failed only the record check, for want of
+its ``eco_cells`` row. Commit 5a74423 adds that row from the run's own figure,
+and cold 1.3's sign-off command, run again under the release bars on the
+same checkout, ended still running at this commit. The release is not closed: the skew,
+insertion and power targets are missed, each listed in signoff/pending with
+its figure and what limits it, and the kit's extra DRC rules ended on
+neither revision's GDS (three of four runs on base 1.3's, no marker).
 
 What changed
 ------------
@@ -24,14 +30,23 @@ What changed
   logic band carry the clock to 11 taps of about 850 registers and to the six
   lane gates; buf_2 delay cells bring the taps together on the global routes
   and keep every SRAM's lead at 1.1 ns or more; the tree builder builds each
-  tap's tree with buf_2 leaves (doc/plan.rst, Power recovery). The route
-  stage evens the groups out to 90 ps on the global routes, and the repair
-  stage holds the trunk and tap wires while it routes its own nets.
-- Registers ahead of the cold ECO. The tree stage gives the 614 registers
-  whose output slew is over 0.45 ns on placement estimates the larger flop,
-  and the repair stage buffers the 503 register outputs still over 0.55 ns
-  once routed, because the cold ECO, which holds the tree's wires, stopped
-  where it sized up a register (runs R28).
+  tap's tree with buf_2 leaves under the Liberty fanout limit of 8, and each
+  trunk net takes at most eight loads (doc/plan.rst, Power recovery; runs
+  R28, R31). The route stage evens the groups out to 90 ps on the global
+  routes; the routed repair first aligns the taps' mean arrivals by their
+  last delay cell and tap buffer and then evens out the leaves; a trim stage
+  does the same once more on the repair's own extracted wires and gives the
+  earliest leaves a buffer ahead. The repair and trim stages hold the trunk
+  and tap wires while they route their own nets.
+- Setup margin. The routed repair repairs setup on the extracted routes to a
+  margin of 0.40 ns by sizing and buffering alone (plan, Setup margin), since
+  the global routes had read base 1.3's setup 0.28 ns better than the
+  extracted routes (runs R31).
+- Registers ahead of the cold ECO. The tree stage gives the 1,142 registers
+  whose output slew is over 0.35 ns on placement estimates the larger flop,
+  and the repair stage buffers the 484 register outputs still over 0.55 ns
+  once routed, because the cold ECO, which holds the tree's wires, stops
+  where it sizes up a register (runs R28).
 - Hold. The repairs pad only the ends under the margin, which is raised to
   0.08 ns (runs R27).
 - Checks. The floorplan check compares every spare with the list that the
@@ -47,101 +62,115 @@ What changed
 Figures
 -------
 
-Flow figures of the development build of a1a2ee1 beside release 1.2's
-sign-off figures (runs R25). Base 1.3's hold cells were traced as in R27.
+Sign-off figures of the release run (runs R31) beside release 1.2's
+(runs R25). Skew, insertion, hold cells and touched cells come from the
+flow's reports and the project's checks of the same layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit (base / cold)
-     - base 1.2 (r25, sign-off)
-     - base 1.3 (flow)
-     - cold 1.2 (r25, sign-off)
-     - cold 1.3 (flow)
+     - base 1.2 (R25)
+     - base 1.3 (R31)
+     - cold 1.2 (R25)
+     - cold 1.3 (R31)
    * - func setup, slow corner, 5% OCV, 235 ps
      - no negative slack; +0.30 ns for release 1.3
      - +0.753 ns
-     - +0.156 ns
+     - +0.416 ns
      - +0.750 ns
-     - +0.136 ns
-   * - func hold, fast corner
+     - +0.416 ns
+   * - func hold, fast corner (sign-off)
      - 40 / 60 ps uncertainty
      - +0.076 ns
      - +0.076 ns
      - +0.056 ns
-     - +0.074 ns
-   * - shift hold, fast
-     - no negative slack
-     - +0.080 ns
-     - +0.076 ns
-     - +0.065 ns
-     - +0.097 ns
-   * - core_clk gate-group skew, slow / fast
+     - +0.069 ns
+   * - core_clk gate-group skew, slow / fast (flow)
      - 150 ps; 110 ps for release 1.3
      - 145.0 / 123.8 ps
-     - 139.9 / 90.8 ps
+     - 119.7 / 120.2 ps
      - 147.2 / 117.2 ps
-     - 131.7 / 88.5 ps
-   * - core_clk mean insertion, slow / fast
+     - 122.0 / 119.9 ps
+   * - core_clk mean insertion, slow / fast (flow)
      - below base 1.2's for release 1.3
      - 2.188 / 1.015 ns
-     - 2.489 / 1.067 ns
+     - 2.229 / 0.969 ns
      - 2.196 / 1.019 ns
-     - 2.489 / 1.067 ns
+     - 2.236 / 0.972 ns
    * - hold cells (share of cell area)
      - 2%; 300 cells for base 1.3
      - 1,046 (0.39%)
-     - 180 (0.07%)
+     - 161 (0.06%)
      - 1,086 (0.41%)
-     - 1,181 (0.45%)
+     - 793 (0.30%)
    * - standard-cell area
      - 1,952,819 um2 for release 1.3
      - 1,952,819 um2
-     - 1,943,964 um2
+     - 1,949,444 um2
      - 1,957,308 um2
-     - 1,953,134 um2
+     - 1,956,061 um2
    * - cells touched by the ECO
      - 3,000
-     - 
-     - 
+     -
+     -
      - 818 (409 added, 409 resized)
-     - 1,478 (1,113 added, 365 resized); 0 spares and ties
-   * - power on the workload, typical
+     - 1,107 (762 added, 345 resized); 0 spares and ties
+   * - power on the workload, typical (sign-off)
      - 147.1 mW for release 1.3
      - 154.9 mW
-     - 150.5 mW (sign-off ``--only power``; clock network 34.7 mW against 38.6 mW)
+     - 151.96 mW
      - 154.9 mW
-     - not measured
+     - 151.99 mW
+   * - of it clock network / registers / combinational / SRAMs
+     - clock below base 1.2's for release 1.3
+     - 38.6 / 83.2 / 13.1 / 20.0 mW
+     - 36.0 / 82.4 / 13.6 / 20.0 mW
+     - 38.6 / 83.1 / 13.3 / 20.0 mW
+     - 36.1 / 82.4 / 13.6 / 20.0 mW
    * - sign-off verdict, release bars
      - SIGNOFF PASS
      - PASS
-     - not run
      - PASS
-     - not run
-
+     - PASS
+     - still running at this commit (record FAIL in the make run)
 
 Targets
 -------
 
-Of release 1.3's targets, base 1.3 has 180 hold cells (at most 300), none on
-an SRAM input, and less standard-cell area than base 1.2; the cold ECO
-touches 0 spare and tie cells; the SRAM groups' insertion is below base
-1.2's. The ``core_clk`` skew of 110 ps, the insertion of the register groups,
-the func setup of +0.30 ns and the power of 147.1 mW (base 1.3 reads
-150.5 mW, its clock network 34.7 mW against 38.6 mW) were not met, the touched-cell check fails on one move of 22.32 um, and eight clock pins
-(six tap buffers and two spine buffers) drive more than the fanout limit of
-8; each
-stands in signoff/pending with its figure.
+Met: func setup of +0.30 ns or more on both revisions; 161 hold cells on
+base 1.3 (at most 300), none on an SRAM input; less standard-cell area than
+base 1.2 on base 1.3; clock network power below base 1.2's on both; the SRAM
+groups' insertion below base 1.2's; the cold ECO touches 1,107 cells, 0
+spares and ties; no clock pin over the fanout limit.
+
+Not met, each in signoff/pending with its figure and what limits it:
+
+- ``core_clk`` skew of 110 ps: 119.7 / 120.2 ps on base 1.3 and 122.0 /
+  119.9 ps on cold 1.3, better than release 1.2 at slow on both and at fast
+  on base; every lane group and ``reg_clk`` are wider than on base 1.2 at
+  slow, against the target that no other group be worse.
+- Insertion at slow below base 1.2's: the register groups read 2.229 to
+  2.298 ns against 2.150 to 2.226 ns.
+- Power of 147.1 mW: 151.96 and 151.99 mW, after the tree with buf_2 leaves
+  and the hold repair to missed ends; cells sized down where slack allows
+  were not tried.
+- The kit's extra DRC rules did not end on either 1.3 GDS (runs R31).
+- CI under 40 minutes: it passed all 36 steps on a fresh clone of commit
+  4ecea86 in 75.1 minutes, beside the release sign-off run, and was not
+  timed alone (tools/README.rst).
 
 Earlier releases
 ----------------
 
 ``make releases`` now rebuilds releases 1.0, 1.1 and 1.2 and compares their
 six final DEFs with signoff/released_defs.sha256. On a fresh clone of commit
-51aa959 all six were byte-identical, in 33 min 47 s. The commits after it
-change only ``flow/clock_tree.tcl`` and ``flow/settings_13.tcl``, which
-releases 1.0 to 1.2 do not run.
+51aa959 all six were byte-identical, in 33 min 47 s. It was not run again.
+The commits after it change ``flow/repair.tcl`` and ``tools/hooks_hold.tcl``,
+which base 1.2 also reads, only in lines that run for release 1.3 or that set
+variables that release 1.2 does not read, and otherwise files that releases
+1.0 to 1.2 do not run.
 
 Release 1.2
 ===========

@@ -92,3 +92,189 @@ sized from buf_8 to buf_16, which the legalizer placed elsewhere, and its
 nets were routed again. The repair judges a resize on the wires that it
 extracted before, so such moves stand on delays that the new wires do not
 keep.
+
+Release layouts (commit 245294b)
+--------------------------------
+
+A fresh clone of ``/work/main`` at commit 00306dd, with an empty build
+folder and 8 threads, ran ``make gds-13 picture build/ppc_rx/final.def
+eco-13-gds eco-13-modes``; it was pulled forward to 6c5038f, 8cd39b4,
+578edc9, dc1a4d3 and 245294b as the trials above were made, and make then
+built again only the stages whose inputs had changed (the place, tree and
+route stages ran once). The figures below are the flow's for that build,
+whose final DEFs are base 1.3 sha256 ``a83671a6`` and cold 1.3 ``b31d2a54``
+(GDS ``823f1491`` and ``5561fc91``). Commit 44ad76c, which adds the record
+rows, the picture and signoff/pending, changes no file that a stage reads.
+
+Tree resizes, by stage:
+
+=====================================  ====================================
+stage                                  resizes and cells
+=====================================  ====================================
+route, global routes                   320 at slow (to 117.7 ps), 97 at fast
+                                       (123.1 ps)
+routed repair                          7 tap buffers and pads, 61 at slow
+                                       (122.6 ps on the route stage's
+                                       extraction), 0 at fast
+trim                                   140 at slow, 43 at fast, 19 early-leaf
+                                       buffers (109.8 / 120.7 ps on the
+                                       repair's extraction)
+=====================================  ====================================
+
+The routed stages still resize many tree buffers: the trunk's estimated and
+routed delays agree, but inside the taps the routed wires do not keep the
+tree builder's balance.
+
+Base 1.3 at the final stage:
+
+- func setup +0.415 ns at slow, hold +0.077 ns at fast (+0.165 ns at slow);
+  shift and capture hold +0.077 ns at fast; 0 electrical violators (so no
+  clock pin over the fanout limit); the layout gate passes;
+- ``core_clk`` skew 119.7 / 120.2 ps, mean insertion 2.229 / 0.969 ns;
+- 161 hold cells (1,190 um2, 0.06%), 1,949,444 um2 of standard cells, 59%
+  utilization of the core with the SRAMs; 484 register outputs buffered;
+- every SRAM leads its registers by 1.155 ns or more at slow on the tree
+  stage's global routes (mean 1.346 ns).
+
+Cold 1.3, the unchanged ECO with the tree held: three rounds of 672 + 333,
+81 + 12 and 9 + 4 cells added and resized; the touched-cell check passes
+with 762 added and 345 resized (1,107 against release 1.2's 818), a
+largest move of 14.28 um and 0 of 2,142 spares and 3,062 ties touched;
+setup +0.415 ns, hold +0.096 ns; ``core_clk`` 122.0 / 119.9 ps; 793 hold
+cells (0.30%); 1,956,061 um2 of standard cells.
+
+Cold 1.3 touches 289 more cells than cold 1.2, all of it in hold. In the
+ECO's first round the transition repair left 452 cells new or resized
+against cold 1.2's 732, and the hold repair then brought the count to 1,005
+against 753. Base 1.2 had padded every end near its margin (1,046 hold
+cells), so the ECO's 60 ps hold uncertainty, against the base's 40 ps, found
+few new misses there; base 1.3 repairs only the ends under its margin (161
+hold cells), and the ECO pads the rest.
+
+Power, from ``signoff run ... --only size,bench,placement,routing,power,slack,constrained,exceptions --record``
+on the same layouts (``/var/cache/ppc_rx/rec_base13`` and ``rec_cold13``),
+broken down by ``scripts/power_breakdown.py``:
+
+==================  ===================  ===================  ===================  ===================
+class               base 1.2 (R26)       base 1.3             cold 1.2 (R26)       cold 1.3
+==================  ===================  ===================  ===================  ===================
+clock network       38.570               36.029               38.571               36.057
+registers           83.211               82.374               83.095               82.365
+combinational       13.148               13.586               13.277               13.593
+SRAMs (estimate)    19.967               19.972               19.967               19.973
+sum = power_mw      154.896              151.962              154.911              151.988
+==================  ===================  ===================  ===================  ===================
+
+The clock network is 2.5 mW below base 1.2's, the registers 0.8 mW. Against
+R30's layout (150.53 mW, clock network 34.75 mW) the clock network gained
+1.3 mW with the deeper tap trees that the fanout limit brings and the
+routed resizes, and the combinational class gained with the setup repair
+to 0.40 ns and the 484 register output buffers (0.54 mW).
+
+Release run
+-----------
+
+The same checkout, pulled to commit 44ad76c, ran ``make signoff
+SIGNOFF_FLAGS=--release``; nothing was built again. A first attempt was
+stopped: the machine ran out of memory while the kit's extra rules ran
+beside it, and the kernel ended the sign-off command's own process during
+base 1.3's run (its last check then was ``gatesim``; every other check of
+base 1.3 had passed). The run was started again from the top, with the
+extra-rule runs marked to be ended first should memory run out.
+
+Base 1.3, excerpt::
+
+    PASS  parasitics   3 of 3 items passed, 776 s
+    PASS  electrical   28 of 28 items passed, 802 s
+    PASS  slack        57 of 57 items passed, 826 s
+    PASS  frozen       6 of 6 items passed, 906 s
+    PASS  routing      6 of 6 items passed, 2084 s
+    PASS  drc          3 of 3 items passed, 2510 s
+    PASS  lvs          11 of 11 items passed, 2778 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ppc_rx_13: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``lock`` is not applicable in a checkout that has no specification folder
+beside it; the development checkout's ``signoff lock`` compares the copies.
+Sign-off reads setup +0.416 ns at slow and hold +0.076 ns at fast in every
+mode, the worst transition 1.134 ns at slow (limit 1.2 ns) on
+``_087805_/B``, the worst fanout 8, the clock slew 134.9 ps, IR drop
+0.49 mV, 0 DRC and router violations, and 59.3% utilization.
+
+Cold 1.3 in the same run, excerpt::
+
+    PASS  parasitics   3 of 3 items passed, 790 s
+    PASS  electrical   28 of 28 items passed, 794 s
+    PASS  slack        57 of 57 items passed, 849 s
+    PASS  frozen       8 of 8 items passed, 1053 s
+    PASS  routing      6 of 6 items passed, 2228 s
+    PASS  drc          3 of 3 items passed, 2662 s
+    PASS  lvs          11 of 11 items passed, 2686 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_cells
+    SIGNOFF FAIL ppc_rx_cold_13 (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+Every other check passed: setup +0.416 ns at slow and hold +0.069 ns at fast
+in every mode, the worst transition 0.681 ns at slow against the cold
+grade's 0.8 ns, 59.4% utilization. The recording run had been made with
+``--only``, which leaves out the frozen check that gives ``eco_cells``, the
+same fault as cold 1.2's first release run (R22). Commit 5a74423 adds the
+row from this run's own figure (1,107), and the cold revision's sign-off
+command alone ran again under the release bars on the same checkout:
+
+(still running at this commit)
+
+Every own check of both revisions passed in the ``make signoff`` run: split
+nets, layout gate in every mode, hold share, floorplan with spares against
+their list, TopMetal2, equivalence, scan shift, and the four-state check
+idle and with traffic, and on cold 1.3 the touched-cell check.
+
+Not run
+-------
+
+- The hold trace of R27 was not run on these layouts: its stage table does
+  not know the trim stage, whose hold repair added cells of its own. The
+  161 hold cells are counted, not traced.
+- Cells sized down where slack allows, the fourth recovery lever, were not
+  tried: the setup repair to 0.40 ns sizes up.
+- ``make releases`` was not run again. The commits after 51aa959 change
+  ``flow/repair.tcl`` and ``tools/hooks_hold.tcl``, which base 1.2 also
+  reads, only in lines that run for release 1.3 or that set variables that
+  release 1.2 does not read.
+
+Weak points found
+-----------------
+
+- ``clock_spine_A_b``, band A's second spine buffer, drives no load: band
+  A's loads all found room on the first spine net and the rib. It is a
+  buf_16 on the root net that switches for nothing. The view check reads its
+  output as a driver without parasitics and passes.
+- Each routed evening-out is judged on wires that the following reroute
+  changes, so the skew after a stage is known only one extraction later;
+  the trim stage's 109.8 / 120.7 ps came out at 119.7 / 120.2 ps.
+- The flops sized up from 0.35 ns of estimated slew (1,142) did not cut the
+  register output buffers that the repair stage adds (484 against 503).
+
+The kit's extra DRC rules
+-------------------------
+
+Both configurations ran from the release checkout with ``--only drc`` and
+two KLayout runs at a time, beside the recording runs and then the release
+run (``nice -n 5 signoff run signoff/ppc_rx_13_extra_drc.toml -j 2 --only drc
+--out /var/cache/ppc_rx/xdrc_base13``, and ``ppc_rx_cold_13_extra_drc.toml``
+to ``xdrc_cold13``), started at 06:30.
+
+- Base 1.3: the front-end, back-end and well runs ended with 0 items in
+  their reports (``front.lyrdb``, ``back.lyrdb``, ``wells.lyrdb``). The
+  fourth KLayout run, of the 194 rules that set the time on base 1.2 (83
+  minutes alone there), had used over 2 h of one core when this record was
+  written and had not ended. 
+- Cold 1.3: the first start was paused at 06:58 while memory ran short, and
+  ended by hand at 07:17 after the kernel had ended the release run's first
+  attempt (see above); a second start at 07:18, marked to be ended first,
+  was ended by the kernel at 07:52 when memory ran out beside the release
+  run. It was not run again.
+
+Marked to be ended first means that their processes' ``oom_score_adj`` was
+raised to 1000 (900 for base 1.3's long run), which only the runs started
+here were given.
