@@ -18,7 +18,7 @@ stage reads, ran ``make signoff SIGNOFF_FLAGS=--release`` (runs R31): base
 both layout netlists, and cold 1.3 failed only the record check, for want of
 its ``eco_cells`` row. Commit 5a74423 adds that row from the run's own figure,
 and cold 1.3's sign-off command, run again under the release bars on the
-same checkout, ended still running at this commit. The release is not closed: the skew,
+same checkout, ended SIGNOFF PASS. The release is not closed: the skew,
 insertion and power targets are missed, each listed in signoff/pending with
 its figure and what limits it, and the kit's extra DRC rules ended on
 neither revision's GDS (three of four runs on base 1.3's, no marker).
@@ -134,7 +134,7 @@ flow's reports and the project's checks of the same layouts.
      - PASS
      - PASS
      - PASS
-     - still running at this commit (record FAIL in the make run)
+     - PASS (record FAIL in the make run, PASS alone after the row was added)
 
 Targets
 -------

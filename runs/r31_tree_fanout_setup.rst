@@ -220,9 +220,16 @@ grade's 0.8 ns, 59.4% utilization. The recording run had been made with
 ``--only``, which leaves out the frozen check that gives ``eco_cells``, the
 same fault as cold 1.2's first release run (R22). Commit 5a74423 adds the
 row from this run's own figure (1,107), and the cold revision's sign-off
-command alone ran again under the release bars on the same checkout:
+command alone ran again under the release bars on the same checkout::
 
-(still running at this commit)
+    PASS  slack        57 of 57 items passed, 766 s
+    PASS  routing      6 of 6 items passed, 2048 s
+    PASS  lvs          11 of 11 items passed, 2496 s
+    PASS  drc          3 of 3 items passed, 2552 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ppc_rx_cold_13: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+It took 2,552 s (``--out build/signoff/ppc_rx_cold_13_rerun``).
 
 Every own check of both revisions passed in the ``make signoff`` run: split
 nets, layout gate in every mode, hold share, floorplan with spares against
@@ -267,7 +274,7 @@ to ``xdrc_cold13``), started at 06:30.
 - Base 1.3: the front-end, back-end and well runs ended with 0 items in
   their reports (``front.lyrdb``, ``back.lyrdb``, ``wells.lyrdb``). The
   fourth KLayout run, of the 194 rules that set the time on base 1.2 (83
-  minutes alone there), had used over 2 h of one core when this record was
+  minutes alone there), had used 2 h 46 min of one core in 3 h when this record was
   written and had not ended. 
 - Cold 1.3: the first start was paused at 06:58 while memory ran short, and
   ended by hand at 07:17 after the kernel had ended the release run's first

@@ -253,7 +253,7 @@ fast corner. The record of each run is in the file named in the first column.
      - 1.94 / 1.95
    * - r31_tree_fanout_setup
      - 00306dd to 44ad76c
-     - base 1.3 and cold 1.3 to GDS from a clean checkout (layouts of 245294b): fanout limit kept, setup repaired to 0.40 ns, trim stage; core_clk skew 119.7 / 120.2 ps (base), 122.0 / 119.9 ps (cold); make signoff --release: base 1.3 SIGNOFF PASS, cold 1.3 failed record only (eco_cells row), then its sign-off alone still running at this commit; every own check passed
+     - base 1.3 and cold 1.3 to GDS from a clean checkout (layouts of 245294b): fanout limit kept, setup repaired to 0.40 ns, trim stage; core_clk skew 119.7 / 120.2 ps (base), 122.0 / 119.9 ps (cold); make signoff --release: base 1.3 SIGNOFF PASS, cold 1.3 failed record only (eco_cells row), then its sign-off alone SIGNOFF PASS; every own check passed
      - +0.416 / +0.416 (sign-off)
      - 0
      - +0.076 / +0.069 (sign-off)

@@ -44,7 +44,7 @@ project's checks of the same layouts.
 | cells touched by the ECO | 3,000 | | | 818 (409 added, 409 resized) | 1,107 (762 added, 345 resized); 0 spares and ties |
 | power on the workload, typical (sign-off) | 147.1 mW for release 1.3 | 154.9 mW | 151.96 mW | 154.9 mW | 151.99 mW |
 | of it clock network / registers / combinational / SRAMs | clock below base 1.2's for release 1.3 | 38.6 / 83.2 / 13.1 / 20.0 mW | 36.0 / 82.4 / 13.6 / 20.0 mW | 38.6 / 83.1 / 13.3 / 20.0 mW | 36.1 / 82.4 / 13.6 / 20.0 mW |
-| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | still running at this commit (record FAIL in the make run) |
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS (record FAIL in the make run, PASS alone after the row was added) |
 
 Gate-group skew and mean insertion of each group from the flow's clock
 report. Each cell gives skew (slow / fast), then mean insertion (slow / fast).
@@ -71,7 +71,7 @@ bars and every own check of both revisions passed; cold 1.3 failed only
 sign-off's record check, for want of its `eco_cells` row in
 runs/signoff.csv. Commit 5a74423 adds that row from the run's own figure,
 and cold 1.3's sign-off command, run again under the release bars on the
-same checkout, ended still running at this commit (runs/r31). Release 1.3 is not
+same checkout, ended SIGNOFF PASS (runs/r31). Release 1.3 is not
 closed: its targets for skew, insertion and power are missed and stand in
 signoff/pending with their figures, and the kit's extra DRC rules did not
 end on either revision's GDS. Release 1.2 (release commit ab55442) stays the
@@ -118,7 +118,7 @@ What is open, each listed in signoff/pending:
 - The kit's extra DRC rules on the 1.3 GDS: on base 1.3's, with
   `signoff/ppc_rx_13_extra_drc.toml` and `--only drc`, three of its four
   KLayout runs ended with no marker (front end, back end, wells) and the
-  fourth, of 194 rules, had not ended after 2 h 30 min beside the release
+  fourth, of 194 rules, had not ended after 3 h (2 h 46 min of one core) beside the release
   run; on cold 1.3's the kernel ended the run when memory ran out beside the
   release run. On base 1.2's GDS the same rules found no marker (runs/r29,
   r31).
