@@ -236,7 +236,8 @@ dict for {name output} $traced {
   }
 }
 set current_mode ""
-foreach {stage mode} {capture capture shift shift routed func global func port shift tree func} {
+foreach {stage mode} {trim_capture capture trim_shift shift trim func capture capture shift shift routed func global func
+                      port shift tree func} {
   set cells [lmap {name value} $stage_of { expr {$value eq $stage ? $name : [continue]} }]
   if {![llength $cells]} continue
   if {$mode ne $current_mode} {
@@ -264,7 +265,7 @@ foreach {stage mode} {capture capture shift shift routed func global func port s
       }
       puts $out [join [list removed $name $stage $mode $corner {*}$result] " "]
     }
-    if {$mode eq "func" && $stage in {routed global}} {
+    if {$mode eq "func" && $stage in {trim routed global}} {
       puts "hold trace: func $corner, [census before_$stage $corner $out] hold ends under $census_limit ns\
  before the $stage stage"
     }

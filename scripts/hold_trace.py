@@ -19,7 +19,8 @@ COLUMNS = ('cell master mode corner slack chain start_kind start launch_group en
 # STAGES
 # In the order they add cells, with the mode in which flow/hold_trace.tcl
 # takes their cells out. The register-port cells follow the tree's hold
-# cells.
+# cells. Base 1.3's trim stage repairs hold in all three modes after the
+# routed repair; base 1.2 and earlier have no trim stage.
 STAGES = {
     'tree': ('tree', 'func', 0),
     'port': ('tree, register port', 'shift', 1),
@@ -27,6 +28,9 @@ STAGES = {
     'routed': ('routed repair', 'func', 3),
     'shift': ('test modes, shift', 'shift', 4),
     'capture': ('test modes, capture', 'capture', 5),
+    'trim': ('trim', 'func', 6),
+    'trim_shift': ('trim, shift', 'shift', 7),
+    'trim_capture': ('trim, capture', 'capture', 8),
 }
 
 
@@ -86,8 +90,14 @@ def stages(build):
     stage_of = {}
     seen = set()
     lost = set()
-    for stage, def_name, log_name in (('tree', 'cts.def', 'cts.log'), ('global', 'route.def', 'route.log'),
-                                      ('routed', 'repair.def', 'repair.log')):
+    withdrawn = 0
+    views = [('tree', 'cts.def', 'cts.log'), ('global', 'route.def', 'route.log'),
+             ('routed', 'repair.def', 'repair.log')]
+    # A layout with a trim stage has its stamp; a trim stage without its
+    # view or log then fails below.
+    if (build / 'trim.stamp').exists():
+        views.append(('trim', 'trim.def', 'trim.log'))
+    for stage, def_name, log_name in views:
         names = components(build / def_name)
         if stage == 'tree':
             stage_of.update((name, 'port') for name in names if PORT_DELAY.match(name))
@@ -95,12 +105,20 @@ def stages(build):
         new = sorted(present - seen, key=suffix)
         counts = inserted(build / log_name)
         total = sum(count for mode, count in counts)
-        if total != len(new):
+        # A stage that repaired func alone gives its view's new cells to func.
+        # Its log may count more: a repair that is taken back in full keeps
+        # no cell (base 1.3's setup repair on the global routes inserted one
+        # hold buffer and was taken back). Where test modes split the new
+        # cells by the log's counts, the counts must match the view.
+        if len(counts) == 1 and len(new) <= total:
+            withdrawn += total - len(new)
+            counts = [('func', len(new))]
+        elif total != len(new):
             raise Fault(f'{log_name} reports {total} hold buffers inserted, {def_name} has {len(new)} new hold cells')
         start = 0
         for mode, count in counts:
-            key = stage if mode == 'func' else mode
-            if key not in STAGES or (mode != 'func' and stage != 'routed'):
+            key = stage if mode == 'func' else mode if stage == 'routed' else f'{stage}_{mode}'
+            if key not in STAGES or (mode != 'func' and stage not in ('routed', 'trim')):
                 raise Fault(f'{log_name}: hold repair in mode {mode} at the {stage} stage')
             for name in new[start:start + count]:
                 stage_of[name] = key
@@ -109,7 +127,7 @@ def stages(build):
         seen = present
     for name in lost:
         del stage_of[name]
-    return stage_of, len(seen), len(lost)
+    return stage_of, len(seen), len(lost), withdrawn
 
 
 def number(text):
@@ -283,12 +301,12 @@ def main():
     parser = argparse.ArgumentParser(description='Classes of the hold cells traced by flow/hold_trace.tcl.')
     parser.add_argument('trace', nargs='?', help='REPORTS/hold_trace.rpt')
     parser.add_argument('--build', required=True, type=Path,
-                        help='build folder of the layout with its stage views and logs (cts, route, repair, final)')
+                        help='build folder of the layout with its stage views and logs (cts, route, repair, trim, final)')
     parser.add_argument('--stages', action='store_true', help='only list each traced cell and its stage')
     args = parser.parse_args()
 
     try:
-        stage_of, hold_count, lost = stages(args.build)
+        stage_of, hold_count, lost, withdrawn = stages(args.build)
         if args.stages:
             print('\n'.join(f'{name} {stage}' for name, stage in sorted(stage_of.items())))
             return 0
@@ -307,7 +325,7 @@ def main():
     estimates = sorted(cell for cell, (stage, record) in cells.items() if record and not record['measured'])
     print(f'hold trace of {args.trace}, stage views in {args.build}, margin {margin:.3f} ns')
     print(f'{hold_count} hold cells and {len(cells) - hold_count} register-port delay cells traced, '
-          f'{lost} hold cells of earlier stages removed later')
+          f'{lost} hold cells of earlier stages removed later, {withdrawn} inserted by a repair that was taken back')
     print(f'slack before a stage: the cell\'s end timed with the stage\'s cells and later ones taken out, '
           f'but for {len(estimates)} cells that could not be taken out {" ".join(estimates[:5])}')
     print()
@@ -389,7 +407,7 @@ def main():
     print()
 
     # PADDING
-    for stage in ('global', 'routed'):
+    for stage in ('global', 'routed', 'trim'):
         before = ends[(f'before_{stage}', 'fast')]
         if not before:
             continue
