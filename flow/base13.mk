@@ -125,3 +125,41 @@ $(COLD_13)/reports/final_slack_capture.rpt: $(COLD_13)/modes.stamp
 	  $(PNR_RUN) flow/report_modes.tcl > $(COLD_13)/final_modes.log 2>&1 || { tail -20 $(COLD_13)/final_modes.log; exit 1; }
 
 eco-13-modes: $(COLD_13)/reports/final_slack_capture.rpt
+
+# POWER RECOVERY TRIAL
+# Not part of release 1.3's chain: base 1.3's final database sized down
+# where setup slack allows (flow/recover.tcl), its final stage and the
+# unchanged cold ECO on it, each in a folder of its own, for the figures
+# of doc/plan.rst, Power. Base 1.3's final files are named by absolute
+# path, which no stage's rule matches, so make takes them as they stand.
+REC_13 := build/$(DESIGN)_13_rec
+COLD_REC_13 := build/$(DESIGN)_cold_13_rec
+REC_13_FROM = $(abspath $(BASE_13))/final
+ENV_REC_13 = FLOW_BUILD=$(REC_13) FLOW_SDC=$(SDC_FUNC) FLOW_HOOKS=$(PNR_HOOKS) FLOW_HOLD_HOOK=$(PNR_HOLD_HOOK) FLOW_STEPPING=1.3
+
+.PHONY: recover-13-trial
+recover-13-trial: $(COLD_REC_13)/reports/final_slack_capture.rpt
+
+$(REC_13)/recover.stamp: $(REC_13_FROM).odb FORCE
+	@mkdir -p $(REC_13)
+	$(call stamp,$(REC_13_FROM).odb flow/recover.tcl $(FINAL_SCRIPTS) $(MODE_SCRIPTS) $(HOOKS) $(SDC_ALL),$(PNR_RUN) $(ENV_REC_13))
+
+$(REC_13)/final.def: $(REC_13)/recover.stamp
+	$(ENV_REC_13) FLOW_INPUT=$(REC_13_FROM).odb FLOW_SPEF=$(REC_13_FROM) $(PNR_RUN) flow/recover.tcl > $(REC_13)/recover.log 2>&1 \
+	  || { tail -20 $(REC_13)/recover.log; exit 1; }
+	@grep -h '^recover:' $(REC_13)/recover.log
+	$(ENV_REC_13) FLOW_INPUT=$(REC_13)/recover.odb $(PNR_RUN) flow/final.tcl > $(REC_13)/final.log 2>&1 || { tail -20 $(REC_13)/final.log; exit 1; }
+	python3 $(WIRE_ORDER) $@
+	$(call extract_in,$(REC_13),final)
+	$(call report_in,$(REC_13),,$(ENV_REC_13))
+	$(ENV_REC_13) FLOW_INPUT=$(REC_13)/final.odb FLOW_SPEF=$(REC_13)/final FLOW_STAGE=final $(PNR_RUN) flow/report_modes.tcl \
+	  > $(REC_13)/final_modes.log 2>&1 || { tail -20 $(REC_13)/final_modes.log; exit 1; }
+
+$(eval $(call cold_eco,$(REC_13),$(COLD_REC_13),ECO_HOLD_TREE=1,eco2,$(WIRE_ORDER)))
+
+$(COLD_REC_13)/modes.stamp: $(COLD_REC_13)/final.def FORCE
+	$(call stamp,$(COLD_REC_13)/final.def $(MODE_SCRIPTS) $(SDC_COLD),$(PNR_RUN))
+
+$(COLD_REC_13)/reports/final_slack_capture.rpt: $(COLD_REC_13)/modes.stamp
+	$(call cold_env,$(COLD_REC_13)) FLOW_INPUT=$(COLD_REC_13)/final.odb FLOW_SPEF=$(COLD_REC_13)/final FLOW_STAGE=final \
+	  $(PNR_RUN) flow/report_modes.tcl > $(COLD_REC_13)/final_modes.log 2>&1 || { tail -20 $(COLD_REC_13)/final_modes.log; exit 1; }
