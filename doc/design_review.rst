@@ -265,8 +265,8 @@ one reviewer with the requirements, the job and the project as released in
    * - PR1
      - Cells sized down on base 1.3 to +0.30 ns, judged on the base alone, feed the unchanged cold ECO, which repairs slew to 0.68 ns by slew alone. One of its slew buffers cost a path 0.55 ns on base 1.0, so such a path ends negative on cold 1.3, and every downsized net between 0.68 and 1.2 ns adds a touched cell.
      - serious
-     - A cell is sized down only where its net stays under the cold ECO's slew target with the cold constraints, and each recovery trial is judged on cold 1.3 as well. No cell was sized down in release 1.3; the larger registers (1,142) are there for the cold ECO's sake (doc/plan.rst, Power recovery, Power).
-     - cold 1.3's sign-off slack (+0.416 ns, runs/r31); the touched-cell check
+     - A cell is sized down only where its net stays under the cold ECO's slew target with the cold constraints, and each recovery trial is judged on cold 1.3 as well. No cell was sized down in release 1.3; the larger registers (1,142) are there for the cold ECO's sake (doc/plan.rst, Power recovery, Power). The sizing trial kept every resized cell's nets under 0.60 ns at slow, yet the cold ECO on it touched 1,351 cells and ended at +0.286 ns, so it was not taken.
+     - cold 1.3's sign-off slack (+0.416 ns, runs/r31); the touched-cell check; the sizing trial and its cold ECO (runs/r32)
    * - PR2
      - A configuration that includes a revision's and sets ``extra_rules = true`` ends in SIGNOFF ERROR, since common.toml sets the key already; markers listed under ppc_rx_13 would fail the release run, which leaves the extra rules out.
      - serious
@@ -337,3 +337,18 @@ one reviewer with the requirements, the job and the project as released in
      - minor
      - Not mended in release 1.3: the buffer should be made only where a band's loads need it.
      - listed in runs/r31
+   * - P11
+     - The base stages hold the trunk's wires as bare special wiring, without the neighbouring tracks that the cold ECO holds with the tree, so nets routed again take those tracks: the trunk nets gained 0.071 pF from the route stage's extraction to the repair's (``clock_tap_A_1_out`` 18%), and up to 27% in the sizing trial, whose ``core_clk`` skew rose from 119.7 to 176.8 ps.
+     - serious
+     - Not mended in release 1.3, whose layouts are signed off; a layout made again should hold the trunk with its tracks, as ``eco/cold.tcl`` does.
+     - the extracted capacitance of the trunk nets per stage (runs/r32); listed with the skew target in signoff/pending
+   * - P12
+     - The hold trace knew neither the trim stage, whose repair adds cells in func, shift and capture, nor a stage whose repair is taken back in full (base 1.3's route stage logs 24 hold buffers and keeps 23), so base 1.3's hold cells could not be traced.
+     - minor
+     - The trace reads the trim stage's view and log where its stamp stands, and a stage that repaired func alone gives its view's new cells to func.
+     - the trace of release 1.3's base (161 cells, runs/r32) and its three fault cases
+   * - P13
+     - Base 1.3's route and trim stages, mostly skew loops, take 37 of CI's 63 minutes: each trial resize makes the timer bring the data paths behind the registers up to date before a clock arrival can be read.
+     - minor
+     - Not mended in release 1.3: disabling the registers' clock-to-output arcs during the loops cut a trial tenfold in a session, but read 17 arrivals differently in the fourth decimal, which can change the signed-off layouts.
+     - CI's summary (tools/README.rst); listed in signoff/pending

@@ -1049,8 +1049,24 @@ Release 1.3 reaches 151.96 mW on base 1.3 and 151.99 mW on cold 1.3
 (runs/r31): the clock network takes 36.0 mW against 38.6 mW and the
 registers 82.4 mW against 83.2 mW, while the combinational class rises by
 0.4 mW with the setup repair to 0.40 ns and the register output buffers.
-Cells sized down where slack allows were not tried, so the target stays
-missed with two attempts made.
+
+The third attempt sized logic cells down where setup slack allows, on base
+1.3's final database (``flow/recover.tcl``, ``make recover-13-trial``;
+runs/r32). Logic cells above the smallest size of their family draw 2.2 mW
+with the switching of the nets they drive, so the lever is a few tenths of a
+milliwatt. The timer's own power recovery keeps no margin near 0.40 ns (at
+0.20 ns it left +0.21 ns, at 0.29 ns and above it changed nothing), so each
+cell is sized one step down in turn and kept only if the worst path through
+it keeps 0.40 ns at slow and its nets stay under 0.60 ns of slew, below the
+cold ECO's 0.68 ns target. 2,510 cells were sized down and 4,634 nets routed
+again. Base 1.3 fell by 0.11 mW to 151.85 mW, the combinational class by
+0.19 mW while the clock network rose by 0.10 mW; setup came out at
++0.352 ns and the ``core_clk`` skew at 176.8 / 152.2 ps, over the flow's
+gate, because the rerouted nets ran beside the held trunk and raised its
+capacitance by up to 27%. The unchanged cold ECO on it touched 1,351 cells
+and ended at +0.286 ns of setup, under the 0.30 ns kept. The attempt is not
+taken, and the target stays missed after three attempts, at 151.96 mW and
+151.99 mW.
 
 More clock gating is the larger lever, and it needs the RTL. The DFE and PLL
 hold 2,786 registers behind no gate, whose data rarely change (12.7 mW, nearly
@@ -1142,7 +1158,13 @@ routes only the nets of the cells it changed, with the trunk and tap wires
 held. The repair stage holds the wires of the trunk, its delay
 cells and its taps while it routes its own nets (``flow/hold_tree.tcl``), as
 the cold-grade ECO holds the tree, because the router had moved them and left
-the skew 40 ps wider at the final stage.
+the skew 40 ps wider at the final stage. It holds them without the free
+stretches of the neighbouring tracks that the cold-grade ECO holds with the
+tree, so the nets routed again can take those tracks: from the route
+stage's extraction to the repair's, the trunk nets gained 0.071 pF
+(``clock_tap_A_1_out`` 18%), and in the power trial, which routed 4,634
+nets again, up to 27% (runs/r32). Holding the trunk with its tracks, as the
+ECO does, is the next step for a layout that is made again.
 
 Hold cells
 ~~~~~~~~~~
@@ -1156,6 +1178,15 @@ spread over 83 ps at fast. Base 1.3 repairs hold only at the ends under the
 margin, as the test modes already did (tools/hooks_hold.tcl), with the margin
 raised to 0.08 ns because an end repaired to 0.05 ns came out 2 ps short at
 fast once the repair's nets were routed again.
+
+Base 1.3's 161 hold cells were traced the same way on the release layout
+(runs/r32). All bind at fast, 140 in func and 21 in shift. 119 sit on scan
+links between gate groups whose mean arrivals differ by about 44 ps at fast
+(``core_clk`` into pair 1's lane, pair 0's lane into pair 1's and into
+``core_clk``), 27 on register-port paths, 9 on short paths across groups,
+5 on skew within a group and 1 on a port budget. None sits on an SRAM input,
+against 444 on base 1.2, since every SRAM leads its registers by 0.47 ns or
+more at fast.
 
 Setup margin
 ~~~~~~~~~~~~

@@ -166,11 +166,9 @@ Earlier releases
 
 ``make releases`` now rebuilds releases 1.0, 1.1 and 1.2 and compares their
 six final DEFs with signoff/released_defs.sha256. On a fresh clone of commit
-51aa959 all six were byte-identical, in 33 min 47 s. It was not run again.
-The commits after it change ``flow/repair.tcl`` and ``tools/hooks_hold.tcl``,
-which base 1.2 also reads, only in lines that run for release 1.3 or that set
-variables that release 1.2 does not read, and otherwise files that releases
-1.0 to 1.2 do not run.
+51aa959 all six were byte-identical, in 33 min 47 s, and again on a fresh
+clone of commit 44e2152, after every flow change of release 1.3, in 40 min
+(runs R32).
 
 Release 1.2
 ===========

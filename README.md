@@ -84,7 +84,11 @@ What is closed:
   revisions (runs/r31): the clock network falls from 38.6 to 36.0 mW.
 - Hold cells of base 1.2 traced (runs/r27): 444 answered the SRAM inputs and
   only 12 ends would miss the margin without them. Base 1.3 repairs only the
-  ends under its margin and has 161 hold cells, none on an SRAM input.
+  ends under its margin and has 161 hold cells, traced on the release
+  layout (runs/r32): 119 on scan links between gate groups whose mean
+  arrivals differ by about 44 ps at fast, 27 on register-port paths, 9 on
+  short paths across groups, 5 on skew within a group, 1 on a port budget,
+  and none on an SRAM input.
 - A clock tree built from the floorplan, under the fanout limit of 8
   (doc/plan.rst, Power recovery; runs/r28, r31); every SRAM keeps a lead of
   1.1 ns or more at slow.
@@ -101,6 +105,8 @@ What is closed:
   idle check passes.
 - `make signoff` runs every check of both revisions and fails at the end if
   any failed.
+- `make releases` on a fresh clone of commit 44e2152 rebuilt all six final
+  DEFs of releases 1.0 to 1.2 byte for byte (runs/r32).
 
 What is open, each listed in signoff/pending:
 
@@ -112,9 +118,12 @@ What is open, each listed in signoff/pending:
   10 to 20 ps once its cells are routed again (runs/r31).
 - Mean insertion at slow of 2.229 ns (core_clk) and up to 2.298 ns (lanes),
   above base 1.2's 2.188 ns; at fast and for the SRAMs it is below.
-- Power of 151.96 mW (base) and 151.99 mW (cold) against the 147.1 mW target.
-  The registers' clock pins and the SRAM accesses, about 102 mW, are fixed by
-  the frozen RTL; cells sized down where slack allows were not tried.
+- Power of 151.96 mW (base) and 151.99 mW (cold) against the 147.1 mW target,
+  after three attempts. The registers' clock pins and the SRAM accesses,
+  about 102 mW, are fixed by the frozen RTL. The third attempt, logic cells
+  sized down where setup slack allows (runs/r32), saved 0.11 mW on base 1.3
+  and cost setup (+0.352 / +0.286 ns) and skew (over the flow's 150 ps gate)
+  on both revisions, so it was not taken.
 - The kit's extra DRC rules on the 1.3 GDS: on base 1.3's, with
   `signoff/ppc_rx_13_extra_drc.toml` and `--only drc`, three of its four
   KLayout runs ended with no marker (front end, back end, wells) and the
@@ -123,15 +132,18 @@ What is open, each listed in signoff/pending:
   release run. On base 1.2's GDS the same rules found no marker (runs/r29,
   r31).
 
-- CI passed all 36 steps on a fresh clone of commit 4ecea86 in 75.1 minutes,
-  against the 40 minutes that release 1.3 keeps; it ran beside the release
-  sign-off run and was not timed alone (tools/README.rst). Both of its final
-  DEFs equal the release checkout's.
+- CI passed all 36 steps on a fresh clone of commit c48c5e6, alone on the
+  machine, in 63.4 minutes, against the 40 minutes that release 1.3 keeps
+  (tools/README.rst). Both of its final DEFs equal the release checkout's.
+  The route and trim stages, mostly skew loops, take 37 minutes of it; a
+  session with the registers' clock-to-output arcs disabled ran a trial ten
+  times faster but read 17 arrivals differently in the fourth decimal, so it
+  waits for a layout that is made again (runs/r32).
 
-Not run in release 1.3: the hold trace on the release layouts (its stage
-table does not know the trim stage), and `make releases` after commit
-51aa959. A weak point of release 1.3: band A's second spine buffer drives no
-load (runs/r31). Weak points from release 1.2 that remain: the wire-order rule is
+Weak points of release 1.3: band A's second spine buffer drives no load
+(runs/r31), and the base stages hold the trunk's wires without their
+neighbouring tracks, so the nets that the routed repair routes again raise
+the trunk's capacitance (by 0.071 pF, up to 18% on one tap net, runs/r32). Weak points from release 1.2 that remain: the wire-order rule is
 drawn from one case, the density check was not run, and the spare trial was
 not rerun.
 
