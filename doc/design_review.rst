@@ -271,7 +271,7 @@ one reviewer with the requirements, the job and the project as released in
      - A configuration that includes a revision's and sets ``extra_rules = true`` ends in SIGNOFF ERROR, since common.toml sets the key already; markers listed under ppc_rx_13 would fail the release run, which leaves the extra rules out.
      - serious
      - ``signoff/ppc_rx_13_extra_drc.toml`` and ``signoff/ppc_rx_cold_13_extra_drc.toml`` include the locked limits and not common.toml; any marker is listed under their names alone.
-     - the extra-rules runs with ``--only drc`` (runs/r29); the release run of both revisions
+     - the extra-rules runs with ``--only drc`` (runs/r29; on both 1.3 GDS files, no marker, runs/r32); the release run of both revisions
    * - PR3
      - Counting the SRAMs' clock pins in the clock network puts their access energy into the clock row, a register's clock-pin energy cannot be split from its figure, and a target of 147.2 mW is only 4.97% below 154.9 mW.
      - serious

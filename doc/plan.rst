@@ -1181,7 +1181,7 @@ fast once the repair's nets were routed again.
 
 Base 1.3's 161 hold cells were traced the same way on the release layout
 (runs/r32). All bind at fast, 140 in func and 21 in shift. 119 sit on scan
-links between gate groups whose mean arrivals differ by about 44 ps at fast
+links between gate groups whose mean arrivals differ by about 45 ps at fast
 (``core_clk`` into pair 1's lane, pair 0's lane into pair 1's and into
 ``core_clk``), 27 on register-port paths, 9 on short paths across groups,
 5 on skew within a group and 1 on a port budget. None sits on an SRAM input,

@@ -19,9 +19,9 @@ both layout netlists, and cold 1.3 failed only the record check, for want of
 its ``eco_cells`` row. Commit 5a74423 adds that row from the run's own figure,
 and cold 1.3's sign-off command, run again under the release bars on the
 same checkout, ended SIGNOFF PASS. The release is not closed: the skew,
-insertion and power targets are missed, each listed in signoff/pending with
-its figure and what limits it, and the kit's extra DRC rules ended on
-neither revision's GDS (three of four runs on base 1.3's, no marker).
+insertion, power and CI-time targets are missed, each listed in signoff/pending with
+its figure and what limits it. After the release, the kit's extra DRC rules
+found no marker on either revision's GDS (runs R32).
 
 What changed
 ------------
@@ -153,13 +153,22 @@ Not met, each in signoff/pending with its figure and what limits it:
   slow, against the target that no other group be worse.
 - Insertion at slow below base 1.2's: the register groups read 2.229 to
   2.298 ns against 2.150 to 2.226 ns.
-- Power of 147.1 mW: 151.96 and 151.99 mW, after the tree with buf_2 leaves
-  and the hold repair to missed ends; cells sized down where slack allows
-  were not tried.
-- The kit's extra DRC rules did not end on either 1.3 GDS (runs R31).
+- Power of 147.1 mW: 151.96 and 151.99 mW, after three attempts: the tree
+  with buf_2 leaves, the hold repair to missed ends, and cells sized down
+  where setup slack allows, a trial after the release (runs R32) that saved
+  0.11 mW on base 1.3 and cost setup and skew on both revisions, so it was
+  not taken.
 - CI under 40 minutes: it passed all 36 steps on a fresh clone of commit
-  4ecea86 in 75.1 minutes, beside the release sign-off run, and was not
-  timed alone (tools/README.rst).
+  c48c5e6, alone, in 63.4 minutes, and on commit 62ee451 in 58.7 minutes
+  (tools/README.rst); the route and trim stages' skew loops take most of it
+  (runs R32).
+
+After the release, on its layouts (runs R32): base 1.3's 161 hold cells
+were traced by class, ``make releases`` rebuilt releases 1.0 to 1.2 byte for
+byte, and the kit's extra DRC rules ran on both GDS files, each from a
+configuration of its own with ``--only drc``: 862 KLayout rules found no
+marker on base 1.3's GDS in 1 h 47 min or on cold 1.3's in 4 h 0 min. The
+density rules and the SRAMs' insides were not checked.
 
 Earlier releases
 ----------------

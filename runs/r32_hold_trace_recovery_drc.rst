@@ -1,5 +1,5 @@
 R32 Release 1.3: hold trace, third power attempt, extra DRC rules, CI time
-=========================================================================
+==========================================================================
 
 Runs on release 1.3's layouts (commit 245294b; base 1.3 ``final.def``
 sha256 a83671a6, cold 1.3 b31d2a54; GDS 823f1491 and 5561fc91), taken from
@@ -27,21 +27,21 @@ cell. Base 1.3's own repairs aim at 0.08 ns, and 91 of the 161 ends lie
 under that without their cells, the other 70 between 0.08 and 0.123 ns,
 where a later stage's change had moved them.
 
-=========================  ====================================  =====  ============  ========
-cause                      stages (cells)                        cells  mean diff ps  slack ns
-=========================  ====================================  =====  ============  ========
-skew across groups         tree 61, global 21, routed 32, trim 5   119  44            0.078
-register port              tree 6, shift 20, trim shift 1          27  -             0.073
-short path across groups   tree 7, global 1, routed 1               9  -4            0.114
-skew within a group        tree 2, routed 2, trim 1                 5  35            0.095
-port budget                global 1                                 1  -             0.074
-=========================  ====================================  =====  ============  ========
+========================  =====================================  =====  ============  ========
+cause                     stages (cells)                         cells  mean diff ps  slack ns
+========================  =====================================  =====  ============  ========
+skew across groups        tree 61, global 21, routed 32, trim 5  119    45            0.078
+register port             tree 6, shift 20, trim shift 1         27     38 (1 cell)   0.074
+short path across groups  tree 7, global 1, routed 1             9      -5            0.114
+skew within a group       tree 2, routed 2, trim 1               5      35            0.095
+port budget               global 1                               1      -             0.074
+========================  =====================================  =====  ============  ========
 
 Mean diff is the capture group's mean arrival less the launch group's at
 fast, slack the end's hold slack with the stage's cells taken out (medians).
 Every cell binds at fast, 140 in func and 21 in shift. The
 skew class is nearly all scan links between gate groups whose mean
-arrivals differ by 20 to 65 ps at fast: ``core_clk`` into pair 1's lane (52
+arrivals differ by up to 68 ps at fast (median 45 ps): ``core_clk`` into pair 1's lane (52
 cells), pair 0's lane into pair 1's (23) and pair 0's lane into ``core_clk``
 (18). No hold cell sits on an SRAM input, against 444 on base 1.2: every
 SRAM leads its registers by 1.14 to 1.56 ns at slow and 0.47 to 0.68 ns at
@@ -163,7 +163,45 @@ made again.
 The kit's extra DRC rules
 -------------------------
 
-FILLED IN BELOW
+Each revision's configuration of its own (``signoff/ppc_rx_13_extra_drc.toml``,
+``signoff/ppc_rx_cold_13_extra_drc.toml``), which includes the locked limits
+and not ``signoff/ppc_rx.common.toml``, ran from the release checkout with
+``--only drc`` and an ``--out`` of its own, with no sign-off run beside it::
+
+    nice -n 19 signoff run signoff/ppc_rx_13_extra_drc.toml -j 4 --only drc --out /var/cache/ppc_rx/xdrc_base13
+    nice -n 19 signoff run signoff/ppc_rx_cold_13_extra_drc.toml -j 2 --only drc --out /var/cache/ppc_rx/xdrc_cold13
+
+Base 1.3 (GDS 823f1491) started at 10:43 and ended::
+
+    PASS  drc          3 of 3 items passed, 6426 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran 862 KLayout rules in nine KLayout runs (the main deck's front end,
+back end and wells, and the extra rules split six ways), and every report
+holds 0 items: ``gds/wires`` and ``gds/cells`` passed, ``drc_violations`` is
+0. The run took 1 h 47 min; its longest KLayout run, the 179 rules of
+``extra0``, took about 1 h 45 min of one core, with the other runs and the
+sessions above beside it. On base 1.2's GDS (R29) the same 862 rules took
+1 h 36 min, its longest run 83 minutes.
+
+Cold 1.3 (GDS 5561fc91) started at 11:13, two KLayout runs at a time, and
+ended::
+
+    PASS  drc          3 of 3 items passed, 14385 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The same 862 rules ran in four KLayout runs (front end, back end, wells, and
+the 272 extra rules in one run), and every report holds 0 items;
+``gds/wires`` and ``gds/cells`` passed. The run took 4 h 0 min, of which the
+extra rules' single run took about 3 h 48 min of one core, against 4 h 13
+min of core time for the same rules split six ways on base 1.3. Its largest
+process held 13.2 GB.
+
+Neither revision has a marker, so signoff/pending lists none under the two
+configurations' names. Not run: the density rules and the inside of the
+SRAMs, which the command treats as black boxes.
 
 Releases 1.0 to 1.2 rebuilt
 ---------------------------

@@ -262,10 +262,10 @@ fast corner. The record of each run is in the file named in the first column.
      - 1.949 / 1.956
    * - r32_hold_trace_recovery_drc
      - c3fdabf to 44e2152
-     - on release 1.3's layouts: 161 hold cells of base 1.3 traced (none on an SRAM input); third power attempt, cells sized down (2,510), 151.85 mW on base, skew 176.8 / 152.2 ps over the flow's gate, cold ECO on it 1,351 cells and +0.286 ns, not taken; extra DRC rules on both GDS; ``make releases`` six DEFs OK; CI of c48c5e6 63.4 minutes alone
+     - on release 1.3's layouts: 161 hold cells of base 1.3 traced (none on an SRAM input); third power attempt, cells sized down (2,510), 151.85 mW on base, skew 176.8 / 152.2 ps over the flow's gate, cold ECO on it 1,351 cells and +0.286 ns, not taken; extra DRC rules on both GDS, no marker (1 h 47 min and 4 h 0 min); ``make releases`` six DEFs OK; CI of c48c5e6 63.4 minutes alone
      - +0.352 / +0.286 (sizing trial, flow)
      - 0
      - +0.045 / +0.094 (sizing trial, flow)
      - 
-     - see runs/r32 (extra rules)
+     - 0 (extra rules, both revisions)
      - 

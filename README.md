@@ -72,10 +72,13 @@ sign-off's record check, for want of its `eco_cells` row in
 runs/signoff.csv. Commit 5a74423 adds that row from the run's own figure,
 and cold 1.3's sign-off command, run again under the release bars on the
 same checkout, ended SIGNOFF PASS (runs/r31). Release 1.3 is not
-closed: its targets for skew, insertion and power are missed and stand in
-signoff/pending with their figures, and the kit's extra DRC rules did not
-end on either revision's GDS. Release 1.2 (release commit ab55442) stays the
-last release with every target met.
+closed: its targets for skew, insertion, power and CI time are missed and
+stand in signoff/pending with their figures. After the release, on its
+layouts, the kit's extra DRC rules found no marker on either revision's GDS,
+base 1.3's hold cells were traced, the third power attempt was measured and
+not taken, and releases 1.0 to 1.2 were rebuilt byte for byte (runs/r32).
+Release 1.2 (release commit ab55442) stays the last release with every
+target met.
 
 What is closed:
 
@@ -86,7 +89,7 @@ What is closed:
   only 12 ends would miss the margin without them. Base 1.3 repairs only the
   ends under its margin and has 161 hold cells, traced on the release
   layout (runs/r32): 119 on scan links between gate groups whose mean
-  arrivals differ by about 44 ps at fast, 27 on register-port paths, 9 on
+  arrivals differ by about 45 ps at fast, 27 on register-port paths, 9 on
   short paths across groups, 5 on skew within a group, 1 on a port budget,
   and none on an SRAM input.
 - A clock tree built from the floorplan, under the fanout limit of 8
@@ -107,6 +110,11 @@ What is closed:
   any failed.
 - `make releases` on a fresh clone of commit 44e2152 rebuilt all six final
   DEFs of releases 1.0 to 1.2 byte for byte (runs/r32).
+- The kit's extra DRC rules, 862 KLayout rules with
+  `signoff/ppc_rx_13_extra_drc.toml` and `signoff/ppc_rx_cold_13_extra_drc.toml`
+  and `--only drc`, found no marker on base 1.3's GDS (1 h 47 min) or on cold
+  1.3's (4 h 0 min) (runs/r32). The density rules and the SRAMs' insides
+  were not checked.
 
 What is open, each listed in signoff/pending:
 
@@ -124,16 +132,9 @@ What is open, each listed in signoff/pending:
   sized down where setup slack allows (runs/r32), saved 0.11 mW on base 1.3
   and cost setup (+0.352 / +0.286 ns) and skew (over the flow's 150 ps gate)
   on both revisions, so it was not taken.
-- The kit's extra DRC rules on the 1.3 GDS: on base 1.3's, with
-  `signoff/ppc_rx_13_extra_drc.toml` and `--only drc`, three of its four
-  KLayout runs ended with no marker (front end, back end, wells) and the
-  fourth, of 194 rules, had not ended after 3 h (2 h 46 min of one core) beside the release
-  run; on cold 1.3's the kernel ended the run when memory ran out beside the
-  release run. On base 1.2's GDS the same rules found no marker (runs/r29,
-  r31).
-
 - CI passed all 36 steps on a fresh clone of commit c48c5e6, alone on the
-  machine, in 63.4 minutes, against the 40 minutes that release 1.3 keeps
+  machine, in 63.4 minutes, against the 40 minutes that release 1.3 keeps,
+  and on commit 62ee451 in 58.7 minutes beside one DRC run
   (tools/README.rst). Both of its final DEFs equal the release checkout's.
   The route and trim stages, mostly skew loops, take 37 minutes of it; a
   session with the registers' clock-to-output arcs disabled ran a trial ten
