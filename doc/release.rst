@@ -159,8 +159,8 @@ Not met, each in signoff/pending with its figure and what limits it:
   0.11 mW on base 1.3 and cost setup and skew on both revisions, so it was
   not taken.
 - CI under 40 minutes: it passed all 36 steps on a fresh clone of commit
-  c48c5e6, alone, in 63.4 minutes, and on commit 62ee451 in 58.7 minutes
-  (tools/README.rst); the route and trim stages' skew loops take most of it
+  c48c5e6, alone, in 63.4 minutes, on commit 62ee451 in 58.7 minutes and
+  on commit 454ed84, alone, in 60.4 minutes (tools/README.rst); the route and trim stages' skew loops take most of it
   (runs R32).
 
 After the release, on its layouts (runs R32): base 1.3's 161 hold cells

@@ -134,8 +134,8 @@ What is open, each listed in signoff/pending:
   on both revisions, so it was not taken.
 - CI passed all 36 steps on a fresh clone of commit c48c5e6, alone on the
   machine, in 63.4 minutes, against the 40 minutes that release 1.3 keeps,
-  and on commit 62ee451 in 58.7 minutes beside one DRC run
-  (tools/README.rst). Both of its final DEFs equal the release checkout's.
+  on commit 62ee451 in 58.7 minutes beside one DRC run, and on commit
+  454ed84 alone in 60.4 minutes (tools/README.rst). Both of its final DEFs equal the release checkout's.
   The route and trim stages, mostly skew loops, take 37 minutes of it; a
   session with the registers' clock-to-output arcs disabled ran a trial ten
   times faster but read 17 arrivals differently in the fourth decimal, so it
