@@ -172,52 +172,52 @@ include tools/equiv.mk tools/verify.mk
 include eco/eco.mk
 
 # SIGN-OFF
-# Release 1.3: base 1.3, laid out again with the clock tree built from the
-# floorplan, and cold 1.3, the cold-grade ECO on base 1.3, each to GDS, the
+# Release 1.4: base 1.4, laid out again with the clock tree built from the
+# floorplan, and cold 1.4, the cold-grade ECO on base 1.4, each to GDS, the
 # whole sign-off run, then the project's own checks of what the command does
-# not measure. Base 1.0's final DEF is built too, since base 1.3's frozen
+# not measure. Base 1.0's final DEF is built too, since base 1.4's frozen
 # check starts from it. Every check of both revisions runs even when an
 # earlier one fails; each failure is written to SIGNOFF_FAILED, and the run
 # fails at the end if any is there.
 SIGNOFF_FAILED := build/signoff_failed.txt
 try = $(2) || echo "$(1)" >> $(SIGNOFF_FAILED)
-SPARE_CHECK_13 = --stepping 1.3 --spares $(SPARE_LIST_13)
+SPARE_CHECK_14 = --stepping 1.3 --spares $(SPARE_LIST_14)
 
-.PHONY: signoff signoff-13 signoff-base-13 signoff-cold-13 signoff-12 signoff-base-12 signoff-cold-12 \
+.PHONY: signoff signoff-14 signoff-base-14 signoff-cold-14 signoff-12 signoff-base-12 signoff-cold-12 \
   signoff-base-11 signoff-cold-11 signoff-base signoff-cold
-signoff: signoff-13
+signoff: signoff-14
 
-signoff-13:
+signoff-14:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
-	$(call try,base 1.3,$(MAKE) signoff-base-13)
-	$(call try,cold 1.3,$(MAKE) signoff-cold-13)
+	$(call try,base 1.4,$(MAKE) signoff-base-14)
+	$(call try,cold 1.4,$(MAKE) signoff-cold-14)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
-	@echo "signoff: release 1.3, every check passed"
+	@echo "signoff: release 1.4, every check passed"
 
-signoff-base-13: gds-13 picture $(BUILD)/final.def
-	$(call try,base 1.3 sign-off run,signoff run signoff/$(DESIGN)_13.toml -j 10 $(SIGNOFF_FLAGS))
-	$(call try,base 1.3 split nets,python3 scripts/net_connectivity.py $(BASE_13)/final.def $(SPLIT_NETS))
-	$(call try,base 1.3 layout gate,python3 scripts/layout_gate.py --build $(BASE_13) --routed trim --modes shift$(comma)capture --prefix base13/)
-	$(call try,base 1.3 hold share,python3 scripts/check_hold_share.py $(BASE_13)/final.def)
-	$(call try,base 1.3 floorplan,python3 scripts/check_floorplan.py $(BASE_13)/final.def $(SPARE_CHECK_13) --spef $(BASE_13)/final_slow.spef)
-	$(call try,base 1.3 TopMetal2,$(PYTHON_EXE) scripts/check_topmetal2.py $(BASE_13)/final.gds)
-	$(call try,base 1.3 equivalence,$(MAKE) equiv NETLIST=$(BASE_13)/final.v CHECKS=$(BASE_13)/checks)
-	$(call try,base 1.3 scan shift,$(MAKE) scan SCAN_NETLIST=$(BASE_13)/final.v CHECKS=$(BASE_13)/checks)
-	$(call try,base 1.3 four-state,$(MAKE) xcheck XCHECK_NETLIST=$(BASE_13)/final.v CHECKS=$(BASE_13)/checks)
-	$(call try,base 1.3 four-state with traffic,$(MAKE) xcheck-traffic XCHECK_NETLIST=$(BASE_13)/final.v CHECKS=$(BASE_13)/checks)
+signoff-base-14: gds-14 picture $(BUILD)/final.def
+	$(call try,base 1.4 sign-off run,signoff run signoff/$(DESIGN)_14.toml -j 10 $(SIGNOFF_FLAGS))
+	$(call try,base 1.4 split nets,python3 scripts/net_connectivity.py $(BASE_14)/final.def $(SPLIT_NETS))
+	$(call try,base 1.4 layout gate,python3 scripts/layout_gate.py --build $(BASE_14) --routed trim --modes shift$(comma)capture --prefix base14/)
+	$(call try,base 1.4 hold share,python3 scripts/check_hold_share.py $(BASE_14)/final.def)
+	$(call try,base 1.4 floorplan,python3 scripts/check_floorplan.py $(BASE_14)/final.def $(SPARE_CHECK_14) --spef $(BASE_14)/final_slow.spef)
+	$(call try,base 1.4 TopMetal2,$(PYTHON_EXE) scripts/check_topmetal2.py $(BASE_14)/final.gds)
+	$(call try,base 1.4 equivalence,$(MAKE) equiv NETLIST=$(BASE_14)/final.v CHECKS=$(BASE_14)/checks)
+	$(call try,base 1.4 scan shift,$(MAKE) scan SCAN_NETLIST=$(BASE_14)/final.v CHECKS=$(BASE_14)/checks)
+	$(call try,base 1.4 four-state,$(MAKE) xcheck XCHECK_NETLIST=$(BASE_14)/final.v CHECKS=$(BASE_14)/checks)
+	$(call try,base 1.4 four-state with traffic,$(MAKE) xcheck-traffic XCHECK_NETLIST=$(BASE_14)/final.v CHECKS=$(BASE_14)/checks)
 
-signoff-cold-13: eco-13-gds eco-13-modes
-	$(call try,cold 1.3 sign-off run,signoff run signoff/$(DESIGN)_cold_13.toml -j 10 $(SIGNOFF_FLAGS))
-	$(call try,cold 1.3 split nets,python3 scripts/net_connectivity.py $(COLD_13)/final.def $(SPLIT_NETS))
-	$(call try,cold 1.3 layout gate,python3 scripts/layout_gate.py --build $(COLD_13) --routed final --modes shift$(comma)capture --prefix cold13/)
-	$(call try,cold 1.3 touched cells,$(MAKE) eco-touched ECO_BASE_DEF=$(BASE_13)/final.def ECO_DEF=$(COLD_13)/final.def)
-	$(call try,cold 1.3 hold share,python3 scripts/check_hold_share.py $(COLD_13)/final.def)
-	$(call try,cold 1.3 floorplan,python3 scripts/check_floorplan.py $(COLD_13)/final.def $(SPARE_CHECK_13) --spef $(COLD_13)/final_slow.spef)
-	$(call try,cold 1.3 TopMetal2,$(PYTHON_EXE) scripts/check_topmetal2.py $(COLD_13)/final.gds)
-	$(call try,cold 1.3 equivalence,$(MAKE) equiv NETLIST=$(COLD_13)/final.v CHECKS=$(COLD_13)/checks)
-	$(call try,cold 1.3 scan shift,$(MAKE) scan SCAN_NETLIST=$(COLD_13)/final.v CHECKS=$(COLD_13)/checks)
-	$(call try,cold 1.3 four-state,$(MAKE) xcheck XCHECK_NETLIST=$(COLD_13)/final.v CHECKS=$(COLD_13)/checks)
-	$(call try,cold 1.3 four-state with traffic,$(MAKE) xcheck-traffic XCHECK_NETLIST=$(COLD_13)/final.v CHECKS=$(COLD_13)/checks)
+signoff-cold-14: eco-14-gds eco-14-modes
+	$(call try,cold 1.4 sign-off run,signoff run signoff/$(DESIGN)_cold_14.toml -j 10 $(SIGNOFF_FLAGS))
+	$(call try,cold 1.4 split nets,python3 scripts/net_connectivity.py $(COLD_14)/final.def $(SPLIT_NETS))
+	$(call try,cold 1.4 layout gate,python3 scripts/layout_gate.py --build $(COLD_14) --routed final --modes shift$(comma)capture --prefix cold14/)
+	$(call try,cold 1.4 touched cells,$(MAKE) eco-touched ECO_BASE_DEF=$(BASE_14)/final.def ECO_DEF=$(COLD_14)/final.def)
+	$(call try,cold 1.4 hold share,python3 scripts/check_hold_share.py $(COLD_14)/final.def)
+	$(call try,cold 1.4 floorplan,python3 scripts/check_floorplan.py $(COLD_14)/final.def $(SPARE_CHECK_14) --spef $(COLD_14)/final_slow.spef)
+	$(call try,cold 1.4 TopMetal2,$(PYTHON_EXE) scripts/check_topmetal2.py $(COLD_14)/final.gds)
+	$(call try,cold 1.4 equivalence,$(MAKE) equiv NETLIST=$(COLD_14)/final.v CHECKS=$(COLD_14)/checks)
+	$(call try,cold 1.4 scan shift,$(MAKE) scan SCAN_NETLIST=$(COLD_14)/final.v CHECKS=$(COLD_14)/checks)
+	$(call try,cold 1.4 four-state,$(MAKE) xcheck XCHECK_NETLIST=$(COLD_14)/final.v CHECKS=$(COLD_14)/checks)
+	$(call try,cold 1.4 four-state with traffic,$(MAKE) xcheck-traffic XCHECK_NETLIST=$(COLD_14)/final.v CHECKS=$(COLD_14)/checks)
 
 # Release 1.2, kept buildable.
 signoff-12: signoff-base-12
@@ -348,4 +348,4 @@ test-floorplan:
 
 include flow/views.mk
 include flow/base12.mk
-include flow/base13.mk
+include flow/base14.mk

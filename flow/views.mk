@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
 # Each revision's views are written from build/REVISION into
 # build/views/REVISION, then read back by scripts/check_views.py.
-# Release 1.3's revisions by default; release 1.2's are $(DESIGN)_12 and
+# Release 1.4's revisions by default; release 1.2's are $(DESIGN)_12 and
 # $(DESIGN)_cold_12, release 1.1's $(DESIGN)_11 and
 # $(DESIGN)_cold_11, release 1.0's $(DESIGN) and $(DESIGN)_cold.
-REVISION ?= $(DESIGN)_13 $(DESIGN)_cold_13
+REVISION ?= $(DESIGN)_14 $(DESIGN)_cold_14
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture

@@ -16,6 +16,7 @@ module block_sequencer #(
   input  logic [4:0]  kp_shift,
   input  logic [4:0]  ki_shift,
   output logic        set_track,
+  output logic        block_starting,
   output logic        acquired,
   output logic        ring_full,
   output logic [1:0]  active_mode,
@@ -466,6 +467,7 @@ module block_sequencer #(
   // Decoded from state, so that the register file sees the change of mode
   // before the next block start samples it.
   assign set_track = (state == FINISH) && acq_final;
+  assign block_starting = (state == START);
   assign block_done = (state == FINISH);
 
   // OUTPUT REGISTERS

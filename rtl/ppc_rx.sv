@@ -65,6 +65,7 @@ module ppc_rx #(
   logic [4:0]  kp_shift;
   logic [4:0]  ki_shift;
   logic        set_track;
+  logic        block_starting;
   logic        acquired;
   logic        ring_full;
   logic [1:0]  active_mode;
@@ -113,6 +114,7 @@ module ppc_rx #(
     .kp_shift     (kp_shift),
     .ki_shift     (ki_shift),
     .set_track    (set_track),
+    .block_starting (block_starting),
     .acquired     (acquired),
     .ring_full    (ring_full),
     .active_mode  (active_mode),
@@ -202,6 +204,7 @@ module ppc_rx #(
     .kp_shift         (kp_shift),
     .ki_shift         (ki_shift),
     .set_track        (set_track),
+    .block_starting   (block_starting),
     .acquired         (acquired),
     .ring_full        (ring_full),
     .active_mode      (active_mode),

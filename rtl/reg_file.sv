@@ -21,6 +21,7 @@ module reg_file #(
   output logic [4:0]  kp_shift,
   output logic [4:0]  ki_shift,
   input  logic        set_track,
+  input  logic        block_starting,
   input  logic        acquired,
   input  logic        ring_full,
   input  logic [1:0]  active_mode,
@@ -60,7 +61,20 @@ module reg_file #(
   assign write_status = write & (acc_addr == ADDR_STATUS);
 
   // CTRL
-  // A host write wins over the sequencer's switch to tracking in the same cycle.
+  // A host write wins over the sequencer's switch to tracking, in the same
+  // cycle and in any cycle since the last acquisition block started.
+  logic ctrl_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_written <= 1'b0;
+    end else if (write_ctrl) begin
+      ctrl_written <= 1'b1;
+    end else if (block_starting) begin
+      ctrl_written <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= 2'd0;
@@ -68,7 +82,7 @@ module reg_file #(
     end else if (write_ctrl) begin
       mode <= acc_wdata[1:0];
       acq_blocks <= acc_wdata[9:4];
-    end else if (set_track) begin
+    end else if (set_track && !ctrl_written) begin
       mode <= MODE_TRACK;
     end
   end

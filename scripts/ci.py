@@ -16,10 +16,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = 'ppc_rx'
-CONFIG = f'signoff/{DESIGN}_13.toml'
-BASE = f'build/{DESIGN}_13'
-COLD = f'build/{DESIGN}_cold_13'
-SPARE_LIST = f'signoff/{DESIGN}_13.spares'
+CONFIG = f'signoff/{DESIGN}_14.toml'
+BASE = f'build/{DESIGN}_14'
+COLD = f'build/{DESIGN}_cold_14'
+SPARE_LIST = f'signoff/{DESIGN}_14.spares'
 ACCEPTED = {'PASS', 'OPEN', 'PARTIAL'}
 
 # The layout runs from synthesis to the cold ECO's mode reports form the
@@ -323,7 +323,7 @@ def sram_turned(final_def, copy):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=f'Continuous integration of {DESIGN}, release 1.3.')
+    parser = argparse.ArgumentParser(description=f'Continuous integration of {DESIGN}, release 1.4.')
     parser.add_argument('--build', default=f'build/{DESIGN}', help="base 1.0's folder, which holds the floorplan")
     parser.add_argument('--checks', default=None, help='folder of the logs and sign-off runs (default BUILD/checks)')
     parser.add_argument('--cores', type=int, default=len(os.sched_getaffinity(0)),
@@ -346,61 +346,61 @@ def main():
 
     # LAYOUT CHAIN
     graph.add('synthesis and floorplan', chain('floorplan'), cores=CHAIN_THREADS)
-    graph.add('base 1.3 placement', chain('place-13'), ['synthesis and floorplan'], CHAIN_THREADS)
-    graph.add('base 1.3 layout', chain('final-13'), ['base 1.3 placement'], CHAIN_THREADS)
-    graph.add('cold 1.3 ECO', chain('eco-13'), ['base 1.3 layout'], CHAIN_THREADS)
-    graph.add('cold 1.3 mode reports', chain('eco-13-modes'), ['cold 1.3 ECO'], CHAIN_THREADS)
+    graph.add('base 1.4 placement', chain('place-14'), ['synthesis and floorplan'], CHAIN_THREADS)
+    graph.add('base 1.4 layout', chain('final-14'), ['base 1.4 placement'], CHAIN_THREADS)
+    graph.add('cold 1.4 ECO', chain('eco-14'), ['base 1.4 layout'], CHAIN_THREADS)
+    graph.add('cold 1.4 mode reports', chain('eco-14-modes'), ['cold 1.4 ECO'], CHAIN_THREADS)
 
     # SIGN-OFF COMMAND
     graph.add('sign-off function', signoff_run(CONFIG, f'{checks}/signoff/function', ACCEPTED,
                                                ['--only', 'lock,design,bench,mutants,coverage']), cores=THREADS)
     graph.add('sign-off early', signoff_run(CONFIG, f'{checks}/signoff/early', {'PARTIAL'},
                                             ['--early', f'{BASE}/place.def'], 'early/'),
-              ['base 1.3 placement'], THREADS, [f'{BASE}/place.def'])
+              ['base 1.4 placement'], THREADS, [f'{BASE}/place.def'])
 
-    # BASE 1.3
-    final = ['base 1.3 layout']
-    graph.add('base 1.3 equivalence', in_revision(BASE, 'equiv', f'NETLIST={BASE}/final.v', f'EQUIV_THREADS={THREADS}'),
+    # BASE 1.4
+    final = ['base 1.4 layout']
+    graph.add('base 1.4 equivalence', in_revision(BASE, 'equiv', f'NETLIST={BASE}/final.v', f'EQUIV_THREADS={THREADS}'),
               final, THREADS, [f'{BASE}/final.v'])
-    graph.add('base 1.3 scan shift', in_revision(BASE, 'scan', f'SCAN_NETLIST={BASE}/final.v', f'SCAN_THREADS={THREADS}'),
+    graph.add('base 1.4 scan shift', in_revision(BASE, 'scan', f'SCAN_NETLIST={BASE}/final.v', f'SCAN_THREADS={THREADS}'),
               final, THREADS, [f'{BASE}/final.v'])
-    graph.add('base 1.3 layout gate', command('python3', 'scripts/layout_gate.py', '--build', BASE, '--routed', 'trim',
-                                              '--modes', 'shift,capture', '--prefix', 'base13/'), final)
-    graph.add('base 1.3 hold-buffer share', command('python3', 'scripts/check_hold_share.py', f'{BASE}/final.def'),
+    graph.add('base 1.4 layout gate', command('python3', 'scripts/layout_gate.py', '--build', BASE, '--routed', 'trim',
+                                              '--modes', 'shift,capture', '--prefix', 'base14/'), final)
+    graph.add('base 1.4 hold-buffer share', command('python3', 'scripts/check_hold_share.py', f'{BASE}/final.def'),
               final, inputs=[f'{BASE}/final.def'])
-    graph.add('base 1.3 floorplan check', command('python3', 'scripts/check_floorplan.py', f'{BASE}/final.def',
+    graph.add('base 1.4 floorplan check', command('python3', 'scripts/check_floorplan.py', f'{BASE}/final.def',
                                                   '--stepping', '1.3', '--spares', SPARE_LIST, '--spef', f'{BASE}/final_slow.spef'),
               final, inputs=[f'{BASE}/final.def', f'{BASE}/final_slow.spef'])
-    graph.add('base 1.3 split-net wiring', command('python3', 'scripts/net_connectivity.py', f'{BASE}/final.def',
+    graph.add('base 1.4 split-net wiring', command('python3', 'scripts/net_connectivity.py', f'{BASE}/final.def',
                                                    'tie_low_479_net'), final, inputs=[f'{BASE}/final.def'])
-    graph.add('base 1.3 reset X check', in_revision(BASE, 'xcheck', f'XCHECK_NETLIST={BASE}/final.v'),
+    graph.add('base 1.4 reset X check', in_revision(BASE, 'xcheck', f'XCHECK_NETLIST={BASE}/final.v'),
               final, inputs=[f'{BASE}/final.v'])
-    graph.add('base 1.3 reset X check with traffic', in_revision(BASE, 'xcheck-traffic-netlist',
+    graph.add('base 1.4 reset X check with traffic', in_revision(BASE, 'xcheck-traffic-netlist',
                                                                 f'XCHECK_NETLIST={BASE}/final.v'),
               final, inputs=[f'{BASE}/final.v'])
 
-    # COLD 1.3
-    cold = ['cold 1.3 ECO']
-    graph.add('cold 1.3 equivalence', in_revision(COLD, 'equiv', f'NETLIST={COLD}/final.v', f'EQUIV_THREADS={THREADS}'),
+    # COLD 1.4
+    cold = ['cold 1.4 ECO']
+    graph.add('cold 1.4 equivalence', in_revision(COLD, 'equiv', f'NETLIST={COLD}/final.v', f'EQUIV_THREADS={THREADS}'),
               cold, THREADS, [f'{COLD}/final.v'])
-    graph.add('cold 1.3 scan shift', in_revision(COLD, 'scan', f'SCAN_NETLIST={COLD}/final.v', f'SCAN_THREADS={THREADS}'),
+    graph.add('cold 1.4 scan shift', in_revision(COLD, 'scan', f'SCAN_NETLIST={COLD}/final.v', f'SCAN_THREADS={THREADS}'),
               cold, THREADS, [f'{COLD}/final.v'])
-    graph.add('cold 1.3 layout gate', command('python3', 'scripts/layout_gate.py', '--build', COLD, '--routed', 'final',
-                                              '--modes', 'shift,capture', '--prefix', 'cold13/'),
-              ['cold 1.3 mode reports'])
-    graph.add('cold 1.3 touched cells', own_pending('ppc_rx_cold_13_touched', make('eco-touched', f'ECO_BASE_DEF={BASE}/final.def',
+    graph.add('cold 1.4 layout gate', command('python3', 'scripts/layout_gate.py', '--build', COLD, '--routed', 'final',
+                                              '--modes', 'shift,capture', '--prefix', 'cold14/'),
+              ['cold 1.4 mode reports'])
+    graph.add('cold 1.4 touched cells', own_pending('ppc_rx_cold_14_touched', make('eco-touched', f'ECO_BASE_DEF={BASE}/final.def',
                                                                                 f'ECO_DEF={COLD}/final.def')),
               cold, inputs=[f'{BASE}/final.def', f'{COLD}/final.def'])
-    graph.add('cold 1.3 hold-buffer share', command('python3', 'scripts/check_hold_share.py', f'{COLD}/final.def'),
+    graph.add('cold 1.4 hold-buffer share', command('python3', 'scripts/check_hold_share.py', f'{COLD}/final.def'),
               cold, inputs=[f'{COLD}/final.def'])
-    graph.add('cold 1.3 floorplan check', command('python3', 'scripts/check_floorplan.py', f'{COLD}/final.def',
+    graph.add('cold 1.4 floorplan check', command('python3', 'scripts/check_floorplan.py', f'{COLD}/final.def',
                                                   '--stepping', '1.3', '--spares', SPARE_LIST, '--spef', f'{COLD}/final_slow.spef'),
               cold, inputs=[f'{COLD}/final.def', f'{COLD}/final_slow.spef'])
-    graph.add('cold 1.3 split-net wiring', command('python3', 'scripts/net_connectivity.py', f'{COLD}/final.def',
+    graph.add('cold 1.4 split-net wiring', command('python3', 'scripts/net_connectivity.py', f'{COLD}/final.def',
                                                    'tie_low_479_net'), cold, inputs=[f'{COLD}/final.def'])
-    graph.add('cold 1.3 reset X check', in_revision(COLD, 'xcheck', f'XCHECK_NETLIST={COLD}/final.v'),
+    graph.add('cold 1.4 reset X check', in_revision(COLD, 'xcheck', f'XCHECK_NETLIST={COLD}/final.v'),
               cold, inputs=[f'{COLD}/final.v'])
-    graph.add('cold 1.3 reset X check with traffic', in_revision(COLD, 'xcheck-traffic-netlist',
+    graph.add('cold 1.4 reset X check with traffic', in_revision(COLD, 'xcheck-traffic-netlist',
                                                                 f'XCHECK_NETLIST={COLD}/final.v'),
               cold, inputs=[f'{COLD}/final.v'])
 
