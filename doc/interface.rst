@@ -64,7 +64,7 @@ Ports
      - in
      - 1
      - 
-     - register clock, 32 MHz, asynchronous to ``core_clk``
+     - register clock, 25 to 32 MHz (period 31.25 to 40 ns), asynchronous to ``core_clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -130,9 +130,9 @@ A soft symbol is one beat, 16-bit I in bits 15:0 and Q in bits 31:16, the
 value ``z`` of the equalizer before slicing. Symbols leave only in tracking
 blocks, 8 per block in order, and ``m_axis_tlast`` marks the eighth. The block runs
 in real time and never waits for the decoder. The output buffer holds 16 symbols.
-A tracking block that starts with fewer than 8 free places in the buffer is
-dropped whole, none of its symbols enter the buffer, and ``STATUS.OVERFLOW`` is
-set. Symbols already in the buffer are kept and leave in order. ``m_axis_tdata``
+A tracking block that starts with fewer than 8 free places in the buffer still
+runs, but none of its symbols enter the buffer, and ``STATUS.OVERFLOW`` is set.
+Symbols already in the buffer are kept and leave in order. ``m_axis_tdata``
 and ``m_axis_tlast`` hold while ``m_axis_tvalid`` is high and ``m_axis_tready``
 low.
 
@@ -146,8 +146,9 @@ with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds them until it sees
 drops ``reg_req``, and the block drops ``reg_ack`` in the next reg_clk cycle. The
 host may raise ``reg_req`` again as soon as it sees ``reg_ack`` low, and the block
 starts the access when its internal handshake is idle. One access is outstanding
-at a time, so accesses take effect in order. An access takes about 8 reg_clk
-cycles. The access is performed in one core cycle, and a read returns the register
+at a time, so accesses take effect in order. ``reg_ack`` rises at most 8
+reg_clk cycles after ``reg_req`` rises, apart from an access that a reset
+delays. The access is performed in one core cycle, and a read returns the register
 as it was at the start of that cycle.
 
 Registers
@@ -250,7 +251,7 @@ blocks); ``MU_ACQ`` below 8 makes the training diverge on it.
      - 1 ``OVERFLOW``
      - W1C
      - 0
-     - a tracking block was dropped because the symbol buffer was full
+     - a tracking block's symbols were dropped because the symbol buffer was full
    * - 
      - 
      - 2 ``FRAMING``
@@ -274,19 +275,25 @@ blocks); ``MU_ACQ`` below 8 makes the training diverge on it.
      - 31:0
      - RO
      - 0
-     - blocks completed since core reset, wrapping
+     - acquisition and tracking blocks completed since core reset, wrapping
    * - 0x07
      - ``PLL_FREQ``
      - 31:0
      - RO
      - 0
-     - PLL frequency word ``FR``
+     - PLL frequency word ``FR``, which changes once per symbol of a tracking or training block, two core cycles after that symbol is made (in tracking, one cycle after it enters the output buffer)
    * - 0x08
      - ``CONFIG``
      - 4:0 ``LANES``
      - RO
      - 6
      - MAC lanes built (6 or 12), which set the block period and the input bound
+
+``FRAMING``, ``RING_FULL`` and ``OVERFLOW`` are set within 4 core cycles of
+their event (the bad beat, the last beat of the 256th instant, the block
+start). ``STATUS.ACQUIRED`` is set, and ``CTRL.MODE`` changes to 2 where it
+does, in the core cycle in which ``BLOCKS`` counts the last block of an
+acquisition.
 
 Operation
 ---------
@@ -307,23 +314,28 @@ stream before that write knows exactly which instant ends the first window.
 An acquisition starts at a block start whose mode is acquire when the block before
 was not an acquisition block, or was the last block of an acquisition. It resets
 the DFE, loads the probe, clears ``STATUS.ACQUIRED`` and runs ``ACQ_BLOCKS``
-blocks (each block's own working copy counts). The first block correlates the
+blocks (each block's own working copy counts), and ends with the first block
+whose count reaches or passes its own copy. The first block correlates the
 samples with the probe, and the later ones train the estimates and the DFE on
 it. No symbols leave during an acquisition. After its last block the block sets
-``STATUS.ACQUIRED`` and changes ``CTRL.MODE`` to 2. The probe symbol 0 must have
-arrived so that its direct path is at offset -264 of the first acquisition block,
-which is instant ``w0 - 519`` for a first window ending at instant ``w0``, and the
-probe must last for ``132 + 8 * ACQ_BLOCKS`` symbols. Writing idle or track during an
-acquisition abandons it at the next block start, and ``STATUS.ACQUIRED`` stays
-clear. The DFE and the decision history keep their state through idle blocks and
-change only at core reset and at an acquisition start. Writing track from idle without
-an acquisition runs tracking on whatever the estimate banks hold.
+``STATUS.ACQUIRED`` and, unless the host has written ``CTRL`` since that block
+started, changes ``CTRL.MODE`` to 2. The probe symbol 0 must have arrived so
+that its direct path is at offset -264 of the first acquisition block, which is
+instant ``w0 - 519`` for a first window ending at instant ``w0``, and the probe
+must last for ``132 + 8 * ACQ_BLOCKS`` symbols. Writing idle or track during
+an acquisition, before its last block, abandons it at the next block
+start, and ``STATUS.ACQUIRED`` stays clear. The DFE and the decision history
+keep their state through idle blocks and change only at core reset and at an
+acquisition start. Writing track from idle without an acquisition runs
+tracking on whatever the estimate banks hold.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-- A host write to ``CTRL`` in the same core cycle in which the block changes
-  ``CTRL.MODE`` to 2 wins, and ``CTRL`` takes the written value.
+- A host write to ``CTRL`` performed in any core cycle of the last block of an
+  acquisition, from the cycle in which that block starts to the cycle in which
+  ``BLOCKS`` counts it, wins over the change of ``CTRL.MODE`` to 2, and
+  ``CTRL`` keeps the written value.
 - A W1C write to ``STATUS`` in the same cycle as a new event leaves the bit set.
 - A read of ``STATUS``, ``BLOCKS`` or ``PLL_FREQ`` while it changes returns the
   value at the start of the core cycle in which the access is performed.
@@ -369,11 +381,9 @@ and holds ``reg_ack`` until ``reg_req`` falls. A core reset before that delays
 the access until the reset ends, and it is then performed once into the reset
 registers. After a core reset the core side ignores the request for 7 core
 cycles, so that a request that the reg_clk side is about to drop is never
-performed a second time. This margin holds for ``reg_clk`` periods up to about
-40 ns. A
-register reset cuts the handshake. The core then finishes its side, so the
-access is performed once or not at all, and the next access starts only after the
-core's acknowledge has fallen.
+performed a second time. A register reset cuts the handshake. The core then
+finishes its side, so the access is performed once or not at all, and the next
+access starts only after the core's acknowledge has fallen.
 
 Both resets together clear both sides, and the block then behaves as after power
 up apart from the SRAM contents.
