@@ -219,7 +219,7 @@ signoff-cold-14: eco-14-gds eco-14-modes
 	$(call try,cold 1.4 four-state,$(MAKE) xcheck XCHECK_NETLIST=$(COLD_14)/final.v CHECKS=$(COLD_14)/checks)
 	$(call try,cold 1.4 four-state with traffic,$(MAKE) xcheck-traffic XCHECK_NETLIST=$(COLD_14)/final.v CHECKS=$(COLD_14)/checks)
 
-# Release 1.2, kept buildable.
+# Release 1.2, on a checkout of commit 5963ce1 (EARLIER RELEASES below).
 signoff-12: signoff-base-12
 	$(MAKE) signoff-cold-12
 
@@ -246,7 +246,7 @@ signoff-cold-12: eco-12-gds eco-12-modes
 	$(MAKE) scan SCAN_NETLIST=$(COLD_12)/final.v CHECKS=$(COLD_12)/checks
 	$(MAKE) xcheck XCHECK_NETLIST=$(COLD_12)/final.v CHECKS=$(COLD_12)/checks
 
-# Release 1.1, kept buildable.
+# Release 1.1, on a checkout of commit 5963ce1 (EARLIER RELEASES below).
 signoff-base-11: metal-eco-gds gds
 	signoff run signoff/$(DESIGN)_11.toml -j 10 $(SIGNOFF_FLAGS)
 	$(MAKE) metal-eco-layers metal-eco-links
@@ -270,15 +270,18 @@ signoff-cold-11: eco-11-gds
 	$(MAKE) xcheck XCHECK_NETLIST=$(COLD_11)/final.v CHECKS=$(COLD_11)/checks
 
 # EARLIER RELEASES
-# Releases 1.0, 1.1 and 1.2 rebuilt from this checkout: their six final DEFs
-# must equal the released ones byte for byte.
+# Releases 1.0, 1.1 and 1.2 rebuilt: their six final DEFs must equal the
+# released ones byte for byte. They, and release 1.3, were laid out from the
+# RTL of commit 54e4a40, so they are rebuilt on a checkout of commit 5963ce1,
+# the last before the RTL changes; from there on the netlist differs.
 .PHONY: releases
 releases: $(BUILD)/final.def $(COLD)/final.def $(BASE_11)/final.def $(COLD_11)/final.def \
   build/$(DESIGN)_12/final.def build/$(DESIGN)_cold_12/final.def
 	sha256sum -c signoff/released_defs.sha256
 
-# Release 1.0, kept buildable. Its layout netlists read scan_out unknown
-# after reset in the four-state check, the miss that release 1.1 mends
+# Release 1.0, on a checkout of commit 5963ce1 (EARLIER RELEASES). Its
+# layout netlists read scan_out unknown after reset in the four-state check,
+# the miss that release 1.1 mends
 # (doc/release.rst), so a failure there is printed and does not stop these
 # targets.
 signoff-base: gds

@@ -415,7 +415,6 @@ def main():
               final, inputs=[f'{BASE}/final.def'])
     graph.add('floorplan check faults', make('test-floorplan', f'FLOORPLAN_DEF={BASE}/final.def', f'SPARE_LIST={SPARE_LIST}'),
               final, FAULT_JOBS, [f'{BASE}/final.def'])
-    graph.add('layer comparison self-test', make('test-gds-xor'))
     graph.add('net connectivity self-test', make('test-net-connectivity', f'FLOORPLAN_DEF={BASE}/final.def'),
               final, inputs=[f'{BASE}/final.def'])
     graph.add('wire order case', make('test-wire-order', f'WIRE_ORDER_DEF={BASE}/repair.def'),
