@@ -68,7 +68,8 @@
       "+test=both_resets +seed=1",
       "+test=reset_min +seed=1",
       "+test=saturate +seed=1",
-      "+test=reacquire +seed=1"
+      "+test=reacquire +seed=1",
+      "+test=acquire_end +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -685,6 +685,74 @@ def case_reacquire(lanes=6):
     return case
 
 
+def case_acquire_end(lanes=6):
+    # Idle written in a one-block acquisition, then acquire written in the
+    # training block that ends a second acquisition. Both writes must stand
+    # against the change to tracking at the end of the block.
+    gap, idle_wait = 24, 52000
+    scenario = Scenario(1001, FILL, FILL + 16 * 5 + gap - 1, 1)
+    case = Case("acquire_end", lanes)
+    case.stim = scenario.beats(0, scenario.instants)
+    g0, g1 = gains_for(scenario)
+    case.write(m.ADDR_GAIN0, g0)
+    case.write(m.ADDR_GAIN1, g1)
+    case.write(m.ADDR_CTRL, 1 << 4)
+    case.fill(scenario.fill * m.BEATS)
+    case.read(m.ADDR_STATUS, m.STATUS_RING_FULL, 0x3F)
+    case.scenario = scenario
+
+    # idle in the only block of the acquisition
+    case.write(m.ADDR_CTRL, (1 << 4) | m.MODE_ACQUIRE)
+    case.start()
+    case.credit((16 + gap) * m.BEATS)
+    case.command(OP_WAIT, 3000)
+    case.write(m.ADDR_CTRL, (33 << 4) | m.MODE_IDLE)
+    case.combine()
+    case.finish()
+    case.poll(m.ADDR_BLOCKS, 1, 0xFFFFFFFF, POLL_TIMEOUT)
+    assert case.start() == m.MODE_IDLE
+    case.read(m.ADDR_CTRL, (33 << 4) | m.MODE_IDLE)
+    case.read(m.ADDR_STATUS, m.STATUS_ACQUIRED | m.STATUS_RING_FULL)
+
+    # A tracking block would send its symbols within one block period.
+    case.command(OP_WAIT_SENT)
+    case.command(OP_WAIT, idle_wait)
+    case.read(m.ADDR_STATUS, m.STATUS_ACQUIRED | m.STATUS_RING_FULL)
+    case.read(m.ADDR_BLOCKS, 1)
+
+    # acquire in the training block, which is the last of two
+    case.write(m.ADDR_CTRL, (2 << 4) | m.MODE_ACQUIRE)
+    case.start()
+    case.credit_rest()
+    case.read(m.ADDR_STATUS, m.STATUS_RING_FULL | (m.MODE_ACQUIRE << 4))
+    case.combine()
+    case.finish()
+    case.start()
+    assert case.rx.training
+    case.poll(m.ADDR_BLOCKS, 2, 0xFFFFFFFF, POLL_TIMEOUT)
+    case.command(OP_WAIT, 3000)
+    case.write(m.ADDR_CTRL, (1 << 4) | m.MODE_ACQUIRE)
+    case.combine()
+    case.finish()
+
+    # a new one-block acquisition, then tracking
+    case.start()
+    assert case.rx.first_acq
+    case.poll(m.ADDR_BLOCKS, 3, 0xFFFFFFFF, POLL_TIMEOUT)
+    case.read(m.ADDR_CTRL, (1 << 4) | m.MODE_ACQUIRE)
+    case.read(m.ADDR_STATUS, m.STATUS_RING_FULL | (m.MODE_ACQUIRE << 4))
+    case.combine()
+    case.finish()
+    case.start()
+    case.combine()
+    case.command(OP_WAIT_BLOCKS, 1)
+    case.read(m.ADDR_CTRL, (1 << 4) | m.MODE_TRACK)
+    case.read(m.ADDR_STATUS, m.STATUS_ACQUIRED | m.STATUS_RING_FULL | (m.MODE_TRACK << 4))
+    case.finish()
+    assert case.rx.blocks == 5
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "regs": case_regs,
@@ -695,6 +763,7 @@ CASES = {
     "short": case_short,
     "saturate": case_saturate,
     "reacquire": case_reacquire,
+    "acquire_end": case_acquire_end,
 }
 
 

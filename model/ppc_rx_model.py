@@ -265,6 +265,7 @@ class Receiver:
         self.status = 0
         self.blocks = 0
         self.active = MODE_IDLE
+        self.ctrl_written = False       # host write of CTRL since the block started
 
         self.beat_count = 0
         self.skip_to_last = False
@@ -327,6 +328,7 @@ class Receiver:
         old = self.read(addr)
         if addr == ADDR_CTRL:
             self.ctrl = data & CTRL_BITS
+            self.ctrl_written = True
         elif addr == ADDR_MASK:
             self.mask = data & MASK_RESET
         elif addr == ADDR_GAIN0:
@@ -410,6 +412,7 @@ class Receiver:
         mode = self.ctrl & 3
         if mode == 3:
             mode = MODE_IDLE
+        self.ctrl_written = False
         self.work = {
             "mode": mode,
             "acq_blocks": max(1, (self.ctrl >> 4) & 0x3F),
@@ -615,9 +618,12 @@ class Receiver:
         self.est_q = sat16(old_q + rnd(c_q, 14 + shift))
         self.est_known = np.repeat(~tainted[:, None], TAPS, axis=1)
 
+        # A host write of CTRL during the last block stands, and its mode
+        # applies at the next block start in place of tracking.
         if mode == MODE_ACQUIRE and self.acq_count >= work["acq_blocks"]:
             self.status |= STATUS_ACQUIRED
-            self.ctrl = (self.ctrl & ~3) | MODE_TRACK
+            if not self.ctrl_written:
+                self.ctrl = (self.ctrl & ~3) | MODE_TRACK
             self.in_acquisition = False
 
         self.blocks = wrap32(self.blocks + 1)

@@ -207,7 +207,7 @@ def test_lane_maps_cover_every_element():
             assert all(e // 4 == pair for lane in lanes_of_pair for e in lane)
 
 
-@pytest.mark.parametrize("name", ["short", "mask", "regs"])
+@pytest.mark.parametrize("name", ["short", "mask", "regs", "acquire_end"])
 def test_lanes_give_identical_symbols(name):
     case12 = gen_cases.CASES[name](12)
     case6 = gen_cases.CASES[name](6)
@@ -372,6 +372,54 @@ def test_track_written_during_acquisition_abandons_it():
     rx.write(m.ADDR_CTRL, (3 << 4) | m.MODE_ACQUIRE)
     rx.start_block()
     assert rx.first_acq
+
+
+@pytest.mark.parametrize("mode", [m.MODE_IDLE, m.MODE_TRACK, 3])
+def test_ctrl_write_in_single_acquisition_block_stands(mode):
+    rx = start_acquisition(19, 1)
+    assert rx.write(m.ADDR_CTRL, (33 << 4) | mode) == (1 << 4) | m.MODE_ACQUIRE
+    assert rx.combine() == []
+    rx.finish_block()
+    assert rx.read(m.ADDR_CTRL) == (33 << 4) | mode
+    assert rx.read(m.ADDR_STATUS) & m.STATUS_ACQUIRED
+    if mode == m.MODE_TRACK:
+        assert rx.start_block() == m.MODE_TRACK
+        assert len(rx.combine()) == m.SYMBOLS
+    else:
+        assert rx.start_block() == m.MODE_IDLE
+        assert rx.read(m.ADDR_STATUS) & 0x30 == 0
+
+
+def test_acquire_written_in_last_block_starts_new_acquisition():
+    rx = start_acquisition(20, 2)
+    rx.combine()
+    rx.finish_block()
+    rx.start_block()
+    assert rx.training
+    rx.write(m.ADDR_CTRL, (1 << 4) | m.MODE_ACQUIRE)
+    assert rx.combine() == []
+    rx.finish_block()
+    assert rx.read(m.ADDR_CTRL) == (1 << 4) | m.MODE_ACQUIRE
+    assert rx.read(m.ADDR_STATUS) & m.STATUS_ACQUIRED
+
+    assert rx.start_block() == m.MODE_ACQUIRE
+    assert rx.first_acq and not rx.training
+    assert rx.read(m.ADDR_STATUS) & (m.STATUS_ACQUIRED | 0x30) == m.MODE_ACQUIRE << 4
+    assert rx.combine() == []
+    rx.finish_block()
+    assert rx.read(m.ADDR_CTRL) == (1 << 4) | m.MODE_TRACK
+
+
+def test_ctrl_write_before_last_block_is_forgotten():
+    rx = start_acquisition(21, 2)
+    rx.write(m.ADDR_CTRL, (2 << 4) | m.MODE_ACQUIRE)
+    rx.combine()
+    rx.finish_block()
+    rx.start_block()
+    rx.combine()
+    rx.finish_block()
+    assert rx.read(m.ADDR_CTRL) == (2 << 4) | m.MODE_TRACK
+    assert rx.read(m.ADDR_STATUS) & m.STATUS_ACQUIRED
 
 
 def test_parity_toggles_at_running_blocks():
