@@ -128,6 +128,20 @@ $(COLD_14)/reports/final_slack_capture.rpt: $(COLD_14)/modes.stamp
 
 eco-14-modes: $(COLD_14)/reports/final_slack_capture.rpt
 
+# SLACK BETWEEN THE CLOCK DOMAINS IN THE TEST MODES
+# Bounds the skew that the chip may leave between the two clock ports
+# (doc/integration.rst, Clocks).
+.PHONY: domain-slack-14
+domain-slack-14: $(BASE_14)/reports/final_domain_slack.rpt $(COLD_14)/reports/final_domain_slack.rpt
+
+$(BASE_14)/reports/final_domain_slack.rpt: $(BASE_14)/final.def flow/domain_slack.tcl
+	$(ENV_14) FLOW_INPUT=$(BASE_14)/final.odb FLOW_SPEF=$(BASE_14)/final $(PNR_RUN) flow/domain_slack.tcl \
+	  > $(BASE_14)/domain_slack.log 2>&1 || { tail -20 $(BASE_14)/domain_slack.log; exit 1; }
+
+$(COLD_14)/reports/final_domain_slack.rpt: $(COLD_14)/final.def flow/domain_slack.tcl
+	$(call cold_env,$(COLD_14)) FLOW_INPUT=$(COLD_14)/final.odb FLOW_SPEF=$(COLD_14)/final $(PNR_RUN) flow/domain_slack.tcl \
+	  > $(COLD_14)/domain_slack.log 2>&1 || { tail -20 $(COLD_14)/domain_slack.log; exit 1; }
+
 # POWER RECOVERY TRIAL
 # Not part of release 1.4's chain: base 1.4's final database sized down
 # where setup slack allows (flow/recover.tcl), its final stage and the

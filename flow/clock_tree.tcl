@@ -585,8 +585,8 @@ repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 
 # TEST-MODE HOLD AT THE REGISTER PORT
 # In the test modes test_clk drives both trees as one clock, and they do not
-# end together: once routed, the reg_clk tree ends about 0.2 ns after the
-# core's at slow (doc/integration.rst, Clocks). The functional constraints waive hold
+# end together: once routed, the reg_clk tree ends up to 0.08 ns ahead of the
+# core's (doc/integration.rst, Clocks). The functional constraints waive hold
 # between the domains, so the repair above sees neither the paths from the
 # reg_clk side into the core's first flops nor the output hold of reg_ack.
 # One delay cell ahead of each such flop input, and after reg_ack, covers
