@@ -336,6 +336,45 @@ proc unheld {script} {
 }
 
 detailed_placement
+
+# FAR LEGALIZATION MOVES
+# With every unchanged cell locked, a resized cell in a full row goes to the
+# nearest free sites, which among the port buffers lay over 20 um away on base
+# 1.4. Such a cell gets its old master and place back and is held, and the
+# transition repair then buffers its net instead; new buffers go where there
+# is room.
+set units [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= 3} {incr round} {
+  set far_cells {}
+  foreach inst [changed_cells $block $before] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [lindex [dict get $before $name] 1] x0 y0
+    lassign [$inst getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > $eco_far_move * $units} {
+      lappend far_cells $inst
+    }
+  }
+  if {![llength $far_cells]} break
+  foreach inst $far_cells {
+    set state [dict get $before [$inst getName]]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $state 0]]
+    $inst setOrient [lindex $state 2]
+    $inst setLocation {*}[lindex $state 1]
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+  }
+  unheld {
+    unset_case_analysis [get_ports $test_enables]
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    read_constraints_after_tree
+  }
+  detailed_placement
+  foreach inst $far_cells { $inst setDoNotTouch 0 }
+  puts [format "eco: %d resized cells over %.1f um from their place kept as they were, %d cells new or resized" \
+    [llength $far_cells] $eco_far_move [llength [changed_cells $block $before]]]
+}
+
 dict for {name state} $before {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $state 3] }
