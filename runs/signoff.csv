@@ -59,6 +59,21 @@ ppc_rx_13,setup_slack_ns,0.416375
 ppc_rx_13,synth_cells,98798
 ppc_rx_13,timed_endpoints,111821
 ppc_rx_13,wire_length_um,6.97807e+06
+ppc_rx_14,bench_block_cycles,49530
+ppc_rx_14,bench_tready_low_cycles,34129
+ppc_rx_14,cell_area_um2,1.9448e+06
+ppc_rx_14,core_area_um2,6.57587e+06
+ppc_rx_14,die_area_um2,6.61979e+06
+ppc_rx_14,excepted_endpoints,14676
+ppc_rx_14,exceptions,13
+ppc_rx_14,hold_slack_ns,0.081445
+ppc_rx_14,max_delays_ns,47.843
+ppc_rx_14,period_ns,7.843
+ppc_rx_14,power_mw,149.704
+ppc_rx_14,setup_slack_ns,0.483917
+ppc_rx_14,synth_cells,98947
+ppc_rx_14,timed_endpoints,111827
+ppc_rx_14,wire_length_um,6.94251e+06
 ppc_rx_cold,bench_block_cycles,49530
 ppc_rx_cold,bench_tready_low_cycles,34129
 ppc_rx_cold,cell_area_um2,2.00824e+06
@@ -112,6 +127,7 @@ ppc_rx_cold_13,bench_tready_low_cycles,34129
 ppc_rx_cold_13,cell_area_um2,1.95606e+06
 ppc_rx_cold_13,core_area_um2,6.57587e+06
 ppc_rx_cold_13,die_area_um2,6.61979e+06
+ppc_rx_cold_13,eco_cells,1107
 ppc_rx_cold_13,excepted_endpoints,14678
 ppc_rx_cold_13,exceptions,13
 ppc_rx_cold_13,hold_slack_ns,0.06875
@@ -122,4 +138,19 @@ ppc_rx_cold_13,setup_slack_ns,0.416423
 ppc_rx_cold_13,synth_cells,98798
 ppc_rx_cold_13,timed_endpoints,111821
 ppc_rx_cold_13,wire_length_um,6.97713e+06
-ppc_rx_cold_13,eco_cells,1107
+ppc_rx_cold_14,bench_block_cycles,49530
+ppc_rx_cold_14,bench_tready_low_cycles,34129
+ppc_rx_cold_14,cell_area_um2,1.94931e+06
+ppc_rx_cold_14,core_area_um2,6.57587e+06
+ppc_rx_cold_14,die_area_um2,6.61979e+06
+ppc_rx_cold_14,excepted_endpoints,14676
+ppc_rx_cold_14,exceptions,13
+ppc_rx_cold_14,hold_slack_ns,0.065857
+ppc_rx_cold_14,max_delays_ns,47.843
+ppc_rx_cold_14,period_ns,7.843
+ppc_rx_cold_14,power_mw,149.741
+ppc_rx_cold_14,setup_slack_ns,0.48213
+ppc_rx_cold_14,synth_cells,98947
+ppc_rx_cold_14,timed_endpoints,111827
+ppc_rx_cold_14,wire_length_um,6.94742e+06
+ppc_rx_cold_14,eco_cells,787
