@@ -61,15 +61,14 @@
       "+test=regs +seed=1",
       "+test=framing +seed=1",
       "+test=backpressure +seed=1",
-      "+test=acquire +seed=1",
+      "+test=acquire_end +seed=1",
       "+test=mask +seed=1",
       "+test=core_reset +seed=1",
       "+test=reg_reset +seed=1",
       "+test=both_resets +seed=1",
       "+test=reset_min +seed=1",
       "+test=saturate +seed=1",
-      "+test=reacquire +seed=1",
-      "+test=acquire_end +seed=1"
+      "+test=reacquire +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -26,12 +26,12 @@ second, and R20 and R21 from the reference model's algorithm check. The fix colu
      - The decisions of a block belong to the oldest positions of its windows, which the interleaved writes overwrite, so predict has no reference sample.
      - serious
      - Each lane saves the oldest sample of every sweep into its error bank; predict uses the saved samples and never reads the delay line; the banks keep two blocks of positions.
-     - bench runs ``workload``, ``acquire`` (symbols of later blocks depend on every written-back tap)
+     - bench runs ``workload``, ``acquire_end`` (symbols of later blocks depend on every written-back tap)
    * - R3
      - Prediction over 16 positions with 256 taps needs 271 positions of decisions; a 128-symbol history biases the last taps.
      - serious
      - History of 136 decisions covering offsets 6 down to -264.
-     - bench run ``acquire`` (estimates after several updates feed the symbols); model unit tests
+     - bench run ``acquire_end`` (estimates after several updates feed the symbols); model unit tests
    * - R4
      - A long ``m_axis_tready`` stall fills the output buffer; stalling the loop breaks the input bound and overwriting loses symbols.
      - serious
@@ -91,12 +91,12 @@ second, and R20 and R21 from the reference model's algorithm check. The fix colu
      - A carrier offset rotates the saved samples while predict uses only decisions and estimates, so block LMS must chase the rotation and the estimate settles at a fraction of its amplitude, far behind in phase.
      - serious
      - Predict derotates each saved sample by the PLL phase of its symbol before subtracting the prediction.
-     - model algorithm check with and without a 100 Hz offset and with derotation off; bench run ``acquire`` (offset present, symbols exact)
+     - model algorithm check with and without a 100 Hz offset and with derotation off; bench run ``acquire_end`` (offset present, symbols exact)
    * - R16
      - After acquisition the history holds zeros or stale symbols, so the first tracking updates write noise into good taps.
      - serious
      - The probe correlator fills the history with the probe symbols at their true positions during acquisition.
-     - model algorithm check with the probe history against a cleared history; bench run ``acquire``
+     - model algorithm check with the probe history against a cleared history; bench run ``acquire_end``
    * - R17
      - A core reset while ``reg_ack`` is high and the host still holds ``reg_req`` drops ``reg_ack`` early, repeats the access, and lets a stale acknowledge answer the next access.
      - serious
@@ -116,12 +116,12 @@ second, and R20 and R21 from the reference model's algorithm check. The fix colu
      - Acquisition by correlation alone, over at most 15 blocks of 8 probe symbols, leaves the probe's sidelobes in every estimate. They add coherently across the elements, so the combined output stays at -8 to -1 dB of signal to interference and tracking never pulls in.
      - serious
      - The first acquisition block correlates and every later one trains: predict and a probe-directed block LMS run, and the DFE and PLL converge on the probe. ``ACQ_BLOCKS`` widened to 63 and a training step ``MU_ACQ`` added.
-     - model algorithm check (symbol error rate with and without carrier offset); bench runs ``acquire`` and ``workload``
+     - model algorithm check (symbol error rate with and without carrier offset); bench runs ``acquire_end`` and ``workload``
    * - R21
      - The first tracking block decides its first symbols from an empty feedforward line, because the DFE was reset at the acquisition start and never ran, and those wrong decisions enter the history.
      - serious
      - The DFE runs in the training blocks with the probe as its decisions, so its line, taps and PLL are primed when tracking starts.
-     - model algorithm check; bench run ``acquire``
+     - model algorithm check; bench run ``acquire_end``
 
 Next stepping
 -------------

@@ -528,11 +528,13 @@ def case_backpressure(lanes=6):
     return case
 
 
-def case_acquire(lanes=6):
+def acquire_and_track(case):
+    """Acquisition with a carrier offset, then tracking. Returns before the
+    last tracking block finishes, so that the caller can place accesses in
+    it, with the BLOCKS value that this block will leave."""
     # Four acquisition blocks fit the case length but are too few to converge.
     acq_blocks, track_blocks = 4, 3
     scenario = scenario_for(505, acq_blocks, track_blocks, offset_per_block=0.13)
-    case = Case("acquire", lanes)
     case.stim = scenario.beats(0, scenario.instants)
     begin(case, scenario, acq_blocks)
     case.combine()
@@ -547,7 +549,15 @@ def case_acquire(lanes=6):
             case.command(OP_WAIT, 100)
             case.read(m.ADDR_PLL_FREQ)
             case.read(m.ADDR_BLOCKS, acq_blocks + track_blocks - 1)
-        case.finish()
+        else:
+            case.finish()
+    return acq_blocks + track_blocks
+
+
+def case_acquire(lanes=6):
+    case = Case("acquire", lanes)
+    acquire_and_track(case)
+    case.finish()
     return case
 
 
@@ -686,30 +696,37 @@ def case_reacquire(lanes=6):
 
 
 def case_acquire_end(lanes=6):
-    # Idle written in a one-block acquisition, then acquire written in the
-    # training block that ends a second acquisition. Both writes must stand
-    # against the change to tracking at the end of the block.
+    # The acquire case, then idle written in a one-block acquisition, then
+    # acquire written in the training block that ends a second acquisition.
+    # Both writes must stand against the change to tracking at the end of the
+    # block.
     gap, idle_wait = 24, 52000
-    scenario = Scenario(1001, FILL, FILL + 16 * 5 + gap - 1, 1)
     case = Case("acquire_end", lanes)
-    case.stim = scenario.beats(0, scenario.instants)
-    g0, g1 = gains_for(scenario)
-    case.write(m.ADDR_GAIN0, g0)
-    case.write(m.ADDR_GAIN1, g1)
-    case.write(m.ADDR_CTRL, 1 << 4)
-    case.fill(scenario.fill * m.BEATS)
-    case.read(m.ADDR_STATUS, m.STATUS_RING_FULL, 0x3F)
-    case.scenario = scenario
+    blocks = acquire_and_track(case)
 
-    # idle in the only block of the acquisition
+    # The stream goes on from a second scenario where the acquire case's
+    # stimulus ends. A probe for the later acquisitions would have to arrive
+    # within that stimulus, so their symbols are checked against the model
+    # only and are left out of the error rate.
+    more = Scenario(1001, FILL, FILL + 16 * 5 + gap - 1, 1)
+    case.stim += more.beats(FILL, more.instants - FILL)
+    case.scenario = None
+
+    # acquire written in the last tracking block
     case.write(m.ADDR_CTRL, (1 << 4) | m.MODE_ACQUIRE)
-    case.start()
     case.credit((16 + gap) * m.BEATS)
+    case.finish()
+    case.start()
+    assert case.rx.first_acq
+    case.poll(m.ADDR_BLOCKS, blocks, 0xFFFFFFFF, POLL_TIMEOUT)
+
+    # idle in its only block
     case.command(OP_WAIT, 3000)
+    case.read(m.ADDR_STATUS, m.STATUS_RING_FULL | (m.MODE_ACQUIRE << 4))
     case.write(m.ADDR_CTRL, (33 << 4) | m.MODE_IDLE)
     case.combine()
     case.finish()
-    case.poll(m.ADDR_BLOCKS, 1, 0xFFFFFFFF, POLL_TIMEOUT)
+    case.poll(m.ADDR_BLOCKS, blocks + 1, 0xFFFFFFFF, POLL_TIMEOUT)
     assert case.start() == m.MODE_IDLE
     case.read(m.ADDR_CTRL, (33 << 4) | m.MODE_IDLE)
     case.read(m.ADDR_STATUS, m.STATUS_ACQUIRED | m.STATUS_RING_FULL)
@@ -718,7 +735,7 @@ def case_acquire_end(lanes=6):
     case.command(OP_WAIT_SENT)
     case.command(OP_WAIT, idle_wait)
     case.read(m.ADDR_STATUS, m.STATUS_ACQUIRED | m.STATUS_RING_FULL)
-    case.read(m.ADDR_BLOCKS, 1)
+    case.read(m.ADDR_BLOCKS, blocks + 1)
 
     # acquire in the training block, which is the last of two
     case.write(m.ADDR_CTRL, (2 << 4) | m.MODE_ACQUIRE)
@@ -729,7 +746,7 @@ def case_acquire_end(lanes=6):
     case.finish()
     case.start()
     assert case.rx.training
-    case.poll(m.ADDR_BLOCKS, 2, 0xFFFFFFFF, POLL_TIMEOUT)
+    case.poll(m.ADDR_BLOCKS, blocks + 2, 0xFFFFFFFF, POLL_TIMEOUT)
     case.command(OP_WAIT, 3000)
     case.write(m.ADDR_CTRL, (1 << 4) | m.MODE_ACQUIRE)
     case.combine()
@@ -738,18 +755,18 @@ def case_acquire_end(lanes=6):
     # a new one-block acquisition, then tracking
     case.start()
     assert case.rx.first_acq
-    case.poll(m.ADDR_BLOCKS, 3, 0xFFFFFFFF, POLL_TIMEOUT)
+    case.poll(m.ADDR_BLOCKS, blocks + 3, 0xFFFFFFFF, POLL_TIMEOUT)
     case.read(m.ADDR_CTRL, (1 << 4) | m.MODE_ACQUIRE)
     case.read(m.ADDR_STATUS, m.STATUS_RING_FULL | (m.MODE_ACQUIRE << 4))
     case.combine()
     case.finish()
     case.start()
     case.combine()
-    case.command(OP_WAIT_BLOCKS, 1)
+    case.command(OP_WAIT_BLOCKS, len(case.expect) // m.SYMBOLS)
     case.read(m.ADDR_CTRL, (1 << 4) | m.MODE_TRACK)
     case.read(m.ADDR_STATUS, m.STATUS_ACQUIRED | m.STATUS_RING_FULL | (m.MODE_TRACK << 4))
     case.finish()
-    assert case.rx.blocks == 5
+    assert case.rx.blocks == blocks + 5
     return case
 
 
