@@ -181,10 +181,12 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin
 
 # TEST-MODE HOLD AT THE REGISTER PORT
-# In the test modes test_clk drives both trees, and the reg_clk tree still
-# ends about 0.2 ns ahead of the core's. The functional constraints waive hold
-# between the domains, so the repair above sees neither the paths from the
-# reg_clk side into the core's first flops nor the output hold of reg_ack.
+# In the test modes test_clk drives both trees as one clock, and they do not
+# end together: once routed, the reg_clk tree ends up to 0.1 ns ahead of the
+# core's on base 1.0's layout and about 0.2 ns behind it on base 1.2's. The
+# functional constraints waive hold between the domains, so the repair above
+# sees neither the paths from the reg_clk side into the core's first flops
+# nor the output hold of reg_ack.
 # One delay cell ahead of each such flop input, and after reg_ack, covers
 # them; the functional bound of one core period leaves room for it.
 set crossing_pattern {^u_reg_port\.(u_req_sync\.stage1|acc_we|acc_addr|acc_wdata)}
