@@ -228,7 +228,9 @@ acquisition block shifts in the next 8 probe symbols at its start.
   training symbols, and the update uses ``SHIFT = MU_ACQ``.
 
 When the last acquisition block has written its last estimate word, the block
-sets ``STATUS.ACQUIRED`` and changes ``CTRL.MODE`` to tracking. The history then
+sets ``STATUS.ACQUIRED`` and changes ``CTRL.MODE`` to tracking, unless the host
+has written ``CTRL`` since that block started (``reg_file`` keeps a flag that
+such a write sets and the sequencer's ``START`` state clears). The history then
 holds the probe symbols at their true positions, and the DFE has been trained on
 them, so the first tracking block starts with a primed feedforward line, trained
 taps and a locked PLL.
@@ -651,13 +653,18 @@ uncertainty, is within 5% of the period.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 54e4a40, the last commit that changes ``rtl/``.
-At that commit the sign-off command's coverage check read 99.7% of lines
-(1,170 of 1,173) and 99.8% of branches (482 of 483) in the third whole
-sign-off run (runs/r05_first_signoff.rst), against 90% for each. The lines
-left are the arm for quadrant 1 of the PLL's sine table (``rtl/pll.sv``,
-lines 147 to 149), which no run of the bench reached (runs/r03_coverage_mutants.rst). A later change to ``rtl/`` needs a reason from a report, a review
-finding or a failing test, and the commit that makes it names that reason.
+Releases 1.0 to 1.3 were laid out from the RTL of commit 54e4a40. Commit
+2cdae4a changes ``rtl/`` for a failing test written from the interface
+specification (Operation): a host write of ``CTRL`` during the last block of
+an acquisition was overwritten by the change to tracking at the block's end
+(runs/r33_release_14.rst). The RTL is frozen again at 2cdae4a, and release
+1.4 is laid out from it. In release 1.4's sign-off run the coverage check
+read 99.7% of lines (1,177 of 1,180) and 99.8% of branches (486 of 487),
+against 90% for each. The lines left are the arm for quadrant 1 of the PLL's
+sine table (``rtl/pll.sv``, lines 147 to 149), which no run of the bench
+reaches (runs/r03_coverage_mutants.rst). A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and the commit
+that makes it names that reason.
 
 Cold-grade ECO
 --------------
@@ -972,7 +979,8 @@ and ``make test-eco-touched`` make faults from a base DEF at run time and
 require each to fail. In release 1.2 a removed cluster was found only by the
 gap it leaves in the numbers. From base 1.3 the place stage also writes the
 list of every spare (name, master, cluster, place and orientation,
-``flow/spare_list.tcl``), which is committed as ``signoff/ppc_rx_13.spares``,
+``flow/spare_list.tcl``), which is committed as ``signoff/ppc_rx_14.spares``
+for release 1.4 (``signoff/ppc_rx_13.spares`` for release 1.3),
 and ``--spares`` holds every final layout to it in both directions. Removing
 the highest-numbered cluster leaves no gap, but it is one of the clusters
 added for reach, so the reach item fails on it as well as the list; a spare
@@ -1017,8 +1025,9 @@ Power recovery (release 1.3)
 Release 1.3 lays the next stepping's base out again as base 1.3, from the
 same netlist, floorplan, spares, ties, chain ends, test-mode repair and wire
 order as base 1.2, with its own clock tree and a hold repair kept to the ends
-under its margin. The RTL stays frozen at 54e4a40, and the cold-grade ECO
-runs unchanged on base 1.3 as cold 1.3.
+under its margin, from the RTL of 54e4a40, and the cold-grade ECO runs
+unchanged on base 1.3 as cold 1.3. Release 1.4 runs the same stages on the
+netlist of the RTL of 2cdae4a (RTL freeze).
 
 Power
 ~~~~~
@@ -1051,7 +1060,7 @@ registers 82.4 mW against 83.2 mW, while the combinational class rises by
 0.4 mW with the setup repair to 0.40 ns and the register output buffers.
 
 The third attempt sized logic cells down where setup slack allows, on base
-1.3's final database (``flow/recover.tcl``, ``make recover-13-trial``;
+1.3's final database (``flow/recover.tcl``, ``make recover-13-trial`` on a checkout of commit 5963ce1;
 runs/r32). Logic cells above the smallest size of their family draw 2.2 mW
 with the switching of the nets they drive, so the lever is a few tenths of a
 milliwatt. The timer's own power recovery keeps no margin near 0.40 ns (at
