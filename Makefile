@@ -333,7 +333,9 @@ test-eco-touched:
 # The final DEFs list such nets in connection order (flow/wire_order.py). This
 # check holds their routed wiring, from the DEF's geometry, to join every pin,
 # and test-wire-order extracts the first of them as routed and as ordered.
-SPLIT_NETS := tie_low_479_net
+# The tie nets are numbered from the netlist: the net that base 1.2 and 1.3
+# named tie_low_479_net is tie_low_490_net on base 1.4 (runs/r33).
+SPLIT_NETS := tie_low_490_net
 .PHONY: test-net-connectivity test-wire-order
 test-net-connectivity:
 	python3 tests/net_connectivity_faults.py $(FLOORPLAN_DEF) $(firstword $(SPLIT_NETS)) --work build/net_connectivity_faults

@@ -1015,9 +1015,11 @@ connection order was tried on the same layout and split two other tie nets
 extracts whole (runs/r24). The rule is thus drawn from what was seen: it
 mends the one pattern found, and the sign-off command's parasitics check,
 which reads every loaded net, is what shows that no other net is split.
-``make test-wire-order`` cuts ``tie_low_479_net`` and its cells from base
-1.2's repair-stage DEF, which has not been through the pass, and requires
-OpenRCX to split it as routed and join it in connection order.
+``make test-wire-order`` cuts that net and its cells from a repair-stage
+DEF, which has not been through the pass, and requires OpenRCX to split it
+as routed and join it in connection order. The tie nets are numbered from
+the netlist, so the net is ``tie_low_479_net`` on bases 1.2 and 1.3 and
+``tie_low_490_net`` on base 1.4.
 
 Power recovery (release 1.3)
 ----------------------------

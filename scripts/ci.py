@@ -372,7 +372,7 @@ def main():
                                                   '--stepping', '1.3', '--spares', SPARE_LIST, '--spef', f'{BASE}/final_slow.spef'),
               final, inputs=[f'{BASE}/final.def', f'{BASE}/final_slow.spef'])
     graph.add('base 1.4 split-net wiring', command('python3', 'scripts/net_connectivity.py', f'{BASE}/final.def',
-                                                   'tie_low_479_net'), final, inputs=[f'{BASE}/final.def'])
+                                                   'tie_low_490_net'), final, inputs=[f'{BASE}/final.def'])
     graph.add('base 1.4 reset X check', in_revision(BASE, 'xcheck', f'XCHECK_NETLIST={BASE}/final.v'),
               final, inputs=[f'{BASE}/final.v'])
     graph.add('base 1.4 reset X check with traffic', in_revision(BASE, 'xcheck-traffic-netlist',
@@ -397,7 +397,7 @@ def main():
                                                   '--stepping', '1.3', '--spares', SPARE_LIST, '--spef', f'{COLD}/final_slow.spef'),
               cold, inputs=[f'{COLD}/final.def', f'{COLD}/final_slow.spef'])
     graph.add('cold 1.4 split-net wiring', command('python3', 'scripts/net_connectivity.py', f'{COLD}/final.def',
-                                                   'tie_low_479_net'), cold, inputs=[f'{COLD}/final.def'])
+                                                   'tie_low_490_net'), cold, inputs=[f'{COLD}/final.def'])
     graph.add('cold 1.4 reset X check', in_revision(COLD, 'xcheck', f'XCHECK_NETLIST={COLD}/final.v'),
               cold, inputs=[f'{COLD}/final.v'])
     graph.add('cold 1.4 reset X check with traffic', in_revision(COLD, 'xcheck-traffic-netlist',
