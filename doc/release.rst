@@ -1,3 +1,140 @@
+Release 1.4
+===========
+
+Release 1.4 lays both revisions out again from RTL in which a host write of
+``CTRL`` during the last block of an acquisition stands against the change
+to tracking (the interface specification, Operation; runs R33). Its base,
+``ppc_rx_14``, runs release 1.3's stages unchanged on the new netlist, and
+its cold-grade revision, ``ppc_rx_cold_14``, is the cold-grade ECO on base
+1.4's routed database with the tree held. Nothing changes at the boundary:
+base 1.4's frozen check proves the outline, ports, pins, pin order, TopVia1
+and TopMetal1 unchanged against base 1.0's flow on the same netlist, and the
+spares and shared ties are release 1.3's.
+
+A clean checkout of commit abbf029 built both revisions and ran ``make
+signoff SIGNOFF_FLAGS=--release`` (runs R33): base 1.4 and cold 1.4 each
+ended SIGNOFF PASS under the release bars, and every own check passed on
+both layout netlists. Base 1.4's final DEF is sha256 2d579365 and cold
+1.4's f62d52b6; their GDS files are 855094d7 and 7d6064dc. On those GDS
+files the kit's extra DRC rules, 862 KLayout rules run with ``--only drc``
+from configurations of their own, found no marker (1 h 0 min each, side by
+side), and ``make check-views`` passed both revisions' hand-off views. The
+density rules and the SRAMs' insides were not checked.
+
+What changed
+------------
+
+- RTL. ``reg_file`` keeps a flag that a host write of ``CTRL`` sets and the
+  sequencer's ``START`` state clears, and takes the sequencer's change to
+  tracking only while the flag is clear (commit 2cdae4a). The reference
+  model does the same.
+- Bench. The run ``acquire_end`` runs the ``acquire`` case whole and then
+  writes idle, and later acquire, into the last block of an acquisition. It
+  takes ``acquire``'s place, since the sign-off command allows twelve runs,
+  and it fails on the RTL of release 1.3.
+- Cold ECO. A resized cell that legalization would move over 10 um gets its
+  old master and place back, and the transition repair buffers its net
+  instead (runs R33).
+- Test-mode skew. ``make domain-slack-14`` reports the slack between the two
+  clock trees in shift and capture, and the integration notes (Clocks) give
+  the skew that the chip may leave between the two clock ports.
+- CI covers release 1.4 alone. Releases 1.0 to 1.3 are rebuilt and signed
+  off on a checkout of commit 5963ce1, the last with the RTL of 54e4a40.
+
+Figures
+-------
+
+Sign-off figures of the release run (runs R33) beside release 1.3's
+(runs R31). Skew, insertion, hold cells and touched cells come from the
+flow's reports and the project's checks of the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit (base / cold)
+     - base 1.3 (R31)
+     - base 1.4 (R33)
+     - cold 1.3 (R31)
+     - cold 1.4 (R33)
+   * - func setup, slow corner, 5% OCV, 235 ps
+     - no negative slack; +0.30 ns from release 1.3
+     - +0.416 ns
+     - +0.484 ns
+     - +0.416 ns
+     - +0.482 ns
+   * - func hold, fast corner (sign-off)
+     - 40 / 60 ps uncertainty
+     - +0.076 ns
+     - +0.081 ns
+     - +0.069 ns
+     - +0.066 ns
+   * - core_clk gate-group skew, slow / fast (flow)
+     - 150 ps; 110 ps from release 1.3
+     - 119.7 / 120.2 ps
+     - 110.0 / 84.2 ps
+     - 122.0 / 119.9 ps
+     - 106.9 / 84.5 ps
+   * - core_clk mean insertion, slow / fast (flow)
+     - below base 1.2's 2.188 / 1.015 ns from release 1.3
+     - 2.229 / 0.969 ns
+     - 2.226 / 0.961 ns
+     - 2.236 / 0.972 ns
+     - 2.229 / 0.962 ns
+   * - hold cells (share of cell area)
+     - 2%; 300 cells on the base from release 1.3
+     - 161 (0.06%)
+     - 92 (0.03%)
+     - 793 (0.30%)
+     - 484 (0.18%)
+   * - standard-cell area
+     - 1,952,819 um2 from release 1.3
+     - 1,949,444 um2
+     - 1,944,801 um2
+     - 1,956,061 um2
+     - 1,949,310 um2
+   * - cells touched by the ECO
+     - 3,000
+     -
+     -
+     - 1,107 (762 added, 345 resized)
+     - 787 (513 added, 274 resized); 0 spares and ties
+   * - power on the workload, typical (sign-off)
+     - 147.1 mW from release 1.3
+     - 151.96 mW
+     - 149.70 mW
+     - 151.99 mW
+     - 149.74 mW
+   * - of it clock network / registers / combinational / SRAMs
+     - clock below base 1.2's 38.6 mW
+     - 36.0 / 82.4 / 13.6 / 20.0 mW
+     - 34.1 / 82.2 / 13.4 / 20.0 mW
+     - 36.1 / 82.4 / 13.6 / 20.0 mW
+     - 34.2 / 82.2 / 13.4 / 20.0 mW
+   * - sign-off verdict, release bars
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+
+Targets
+-------
+
+Met: func setup of +0.30 ns or more on both revisions; ``core_clk`` skew
+within 110 ps on both (base 1.4 at slow exactly 110.0 ps); 92 hold cells on
+base 1.4, under 300; cell area under 1,952,819 um2 on both; the clock
+network below base 1.2's 38.6 mW; CI under 40 minutes (all 35 steps in 17.2
+minutes on a fresh clone of commit 973ab3d, tools/README.rst).
+
+Not met, each in signoff/pending with its figure and what limits it:
+
+- Insertion at slow below base 1.2's: the ungated registers read 2.226 ns
+  (base) and 2.229 ns (cold) against 2.188 ns; at fast they are below.
+- Power of 147.1 mW: 149.70 and 149.74 mW, after release 1.3's three
+  attempts. The registers and the SRAM accesses, 102.2 mW, are set by the
+  RTL.
+
 Release 1.3
 ===========
 
@@ -7,8 +144,7 @@ netlist and floorplan with base 1.2's spares, ties, chain ends, test-mode
 repair and wire order, and gets a clock tree built from the floorplan in
 place of the tree builder's own. The cold-grade revision, ``ppc_rx_cold_13``,
 is the cold-grade ECO, unchanged and with the tree held, on base 1.3's routed
-database. The RTL stays frozen at 54e4a40, and nothing changes at the
-boundary: base 1.3's frozen check proves the outline, ports, pins, pin order,
+database, from the RTL of 54e4a40. Nothing changes at the boundary: base 1.3's frozen check proves the outline, ports, pins, pin order,
 TopVia1 and TopMetal1 unchanged against base 1.0.
 
 Release 1.3's layouts are those of commit 245294b. A clean checkout built
@@ -173,11 +309,14 @@ density rules and the SRAMs' insides were not checked.
 Earlier releases
 ----------------
 
-``make releases`` now rebuilds releases 1.0, 1.1 and 1.2 and compares their
-six final DEFs with signoff/released_defs.sha256. On a fresh clone of commit
+``make releases`` rebuilds releases 1.0, 1.1 and 1.2 and compares their six
+final DEFs with signoff/released_defs.sha256. On a fresh clone of commit
 51aa959 all six were byte-identical, in 33 min 47 s, and again on a fresh
 clone of commit 44e2152, after every flow change of release 1.3, in 40 min
-(runs R32).
+(runs R32). Releases 1.0 to 1.3 were laid out from the RTL of 54e4a40, so
+they are rebuilt, with ``make releases`` and ``make final-13`` and
+``eco-13``, on a checkout of commit 5963ce1; from commit 2cdae4a on, the
+netlist differs.
 
 Release 1.2
 ===========

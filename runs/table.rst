@@ -269,3 +269,12 @@ fast corner. The record of each run is in the file named in the first column.
      - 
      - 0 (extra rules, both revisions)
      - 
+   * - r33_release_14
+     - 2cdae4a to abbf029
+     - CTRL write in an acquisition's last block mended (2cdae4a); base 1.4 and cold 1.4 to GDS from a clean checkout of abbf029 with release 1.3's stages; the cold ECO takes back resizes that legalization moves over 10 um (first cold ECO failed the touched-cell check at 21.42 um); core_clk skew 110.0 / 84.2 ps (base), 106.9 / 84.5 ps (cold); make signoff --release: both SIGNOFF PASS, every own check passed
+     - +0.484 / +0.482 (sign-off)
+     - 0
+     - +0.081 / +0.066 (sign-off)
+     - 0
+     - 0 (router)
+     - 1.945 / 1.949
