@@ -98,7 +98,11 @@ wiring, layout gate in every mode, hold share, floorplan with the spare
 list, TopMetal2, equivalence, scan shift, four-state idle and with traffic,
 and on cold 1.4 the touched cells) all passed. Base 1.4's ``final.def`` is
 sha256 2d579365 and cold 1.4's f62d52b6, as in the builds of commits 590d892
-and f4fdcf0.
+and f4fdcf0. Of the commits after abbf029, none changes a file that base
+1.4's or cold 1.4's stages read: f0ec4fb changes a comment in the tree stage
+of base 1.0's flow, which builds the frozen start, and 973ab3d the net that
+the split-net check and the wire order case name (below). CI of 973ab3d
+rebuilt both 1.4 final DEFs byte for byte.
 
 An earlier release run of the same commit, in another clone, was stopped:
 while it ran, ``make domain-slack-14 PNR_THREADS=4`` in that clone wrote the
