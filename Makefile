@@ -344,6 +344,12 @@ WIRE_ORDER_DEF ?= build/$(DESIGN)_12/repair.def
 test-wire-order:
 	python3 tests/wire_order_case.py $(WIRE_ORDER_DEF) $(firstword $(SPLIT_NETS)) --work build/wire_order_case
 
+# Faults that only the 12-lane build holds, each run through the 12-lane
+# bench (make bench-lanes12), which must fail on it.
+.PHONY: test-bench-lanes12
+test-bench-lanes12:
+	python3 tests/bench_lanes12_faults.py --work build/bench_lanes12_faults
+
 # Spare and tie faults made from base 1.2's DEF at run time.
 FLOORPLAN_DEF ?= build/$(DESIGN)_12/final.def
 SPARE_LIST ?= build/spare_list/$(DESIGN)_12.spares

@@ -420,6 +420,11 @@ def main():
     graph.add('wire order case', make('test-wire-order', f'WIRE_ORDER_DEF={BASE}/repair.def'),
               final, inputs=[f'{BASE}/repair.def'])
 
+    # BENCH AT 12 LANES
+    # The sign-off command's bench and mutants run the default build, 6 lanes.
+    graph.add('bench at 12 lanes', make(f'CHECKS={checks}', 'bench-lanes12', f'BENCH12_JOBS={THREADS}'), cores=THREADS)
+    graph.add('12-lane bench self-test', make('test-bench-lanes12'))
+
     # MODEL
     graph.add('model tests', command('python3', '-m', 'pytest', '-p', 'no:cacheprovider', 'model/test_model.py'))
     graph.add('algorithm check', command('python3', 'model/check_algorithm.py'))
