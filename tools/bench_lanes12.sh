@@ -4,7 +4,7 @@
 # usage: tools/bench_lanes12.sh DIR JOBS RUNS RTL...
 #   DIR   run folder, holding tests/cases at 12 lanes; a log per run lands here
 #   JOBS  runs at a time, one thread each
-#   RUNS  file of plusarg lines, one run per line (tb/runs.txt)
+#   RUNS  file of plusarg lines, one run per line
 #   RTL   the design's files, in compile order
 # A run passes only when poppy exits 0 and its log holds the bench's
 # "12 lanes:" line and BENCH PASS. The script fails when any run fails, when

@@ -91,21 +91,24 @@ xcheck-traffic-netlist:
 
 # BENCH AT 12 LANES
 # The sign-off command runs the bench on the default build, 6 lanes, in which
-# the RTL's 12-lane arms are not built. This runs the same plusarg lines
-# (tb/runs.txt) on the 12-lane build: tb/lanes12.sv sets LANES of the bench's
-# ppc_rx instance, and the reference model writes its cases at 12 lanes into
-# the run folder, from which the bench reads tests/cases.
+# the RTL's 12-lane arms are not built. This runs the sign-off bench's plusarg
+# lines (design.json, or the file BENCH12_RUNS) on the 12-lane build:
+# tb/lanes12.sv sets LANES of the bench's ppc_rx instance, and the reference
+# model writes its cases at 12 lanes into the run folder, from which the bench
+# reads tests/cases.
 BENCH12_DIR = $(CHECKS)/bench_lanes12
 BENCH12_RTL ?= $(RTL)
-BENCH12_RUNS ?= tb/runs.txt
+BENCH12_RUNS ?=
 BENCH12_JOBS ?= 4
 
 .PHONY: bench-lanes12
 bench-lanes12:
 	@rm -rf $(BENCH12_DIR)
 	@mkdir -p $(BENCH12_DIR)
+	$(if $(BENCH12_RUNS),cp $(BENCH12_RUNS) $(BENCH12_DIR)/plusargs.txt,python3 -c \
+	  'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH12_DIR)/plusargs.txt)
 	python3 model/gen_cases.py --lanes 12 --out $(BENCH12_DIR)/tests/cases > $(BENCH12_DIR)/cases.log
-	SIM=$(SIM) sh tools/bench_lanes12.sh $(BENCH12_DIR) $(BENCH12_JOBS) $(BENCH12_RUNS) $(BENCH12_RTL)
+	SIM=$(SIM) sh tools/bench_lanes12.sh $(BENCH12_DIR) $(BENCH12_JOBS) $(BENCH12_DIR)/plusargs.txt $(BENCH12_RTL)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
