@@ -278,3 +278,12 @@ fast corner. The record of each run is in the file named in the first column.
      - 0
      - 0 (router)
      - 1.945 / 1.949
+   * - r34_bench_12_lanes
+     - 065787d to 7809e38
+     - bench at 12 lanes (no layout): the bench's twelve runs pass on the 12-lane build (block 24,880 cycles, limit 26,000); with bank_pair.sv line 157's && turned into || all twelve fail, where the 6-lane bench passes since that line is not built
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# file, line, text before, text after, bench runs (tb/runs.txt lines)
+# file, line, text before, text after, bench runs (plusarg lines)
 FAULTS = [
     ('rtl/bank_pair.sv', 157,
      'assign load_write = load_valid_q && (load_lane_q == {l[0], PAIR_BIT});',

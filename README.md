@@ -104,6 +104,10 @@ What is closed:
 - CI passed all 35 steps on a fresh clone of commit 973ab3d, alone, in 17.2
   minutes, under the 40 minutes kept since release 1.3, and both of its
   final DEFs equal the release checkout's (tools/README.rst).
+- The 12-lane build runs the bench: all twelve runs pass at 12 lanes
+  (24,880 cycles a block on `workload`, limit 26,000), and fail with
+  `bank_pair.sv` line 157's `&&` turned into `||`, a line that the 6-lane
+  bench, the sign-off command's only build, does not build (runs/r34).
 What is open, each listed in signoff/pending:
 
 - Mean insertion at slow of 2.226 ns (base) and 2.229 ns (cold), above base
@@ -118,7 +122,10 @@ command's mutant draw left three survivors, which change no output (runs/r03,
 r33) but have no formal proof; band A's second spine buffer drives no load
 and the base stages hold the trunk's wires without their neighbouring
 tracks (runs/r31, r32); the wire-order rule is drawn from one case, the
-density check was not run, and the spare trial was not rerun.
+density check was not run, and the spare trial was not rerun. The sign-off
+command draws mutants and counts coverage on the 6-lane build only; of the
+12-lane arms one fault is tested, and their coverage is not measured
+(runs/r34).
 
 Releases 1.0 to 1.3 were laid out from the RTL of commit 54e4a40 and are
 rebuilt on a checkout of commit 5963ce1 (doc/release.rst, Earlier
@@ -148,7 +155,8 @@ tools/README.rst names the tools, their versions and which one runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, algorithm check, case regeneration, the sign-off command's lock, design, bench, mutant and coverage checks, the four-state check with traffic on the RTL, base 1.4 from synthesis to the final stage and the early sign-off run on its placement, the cold-grade ECO on it, and on both 1.4 revisions the layout gate in every mode, hold-buffer share, floorplan check with spares against their list and ties, touched cells, split-net wiring, equivalence, scan shift from the chain view and the four-state check idle and with traffic, then the self-tests of the own checks and the wire order case; steps run side by side as a graph (tools/README.rst) |
+| `make ci` | the test command: model tests, algorithm check, case regeneration, the sign-off command's lock, design, bench, mutant and coverage checks, the four-state check with traffic on the RTL, base 1.4 from synthesis to the final stage and the early sign-off run on its placement, the cold-grade ECO on it, and on both 1.4 revisions the layout gate in every mode, hold-buffer share, floorplan check with spares against their list and ties, touched cells, split-net wiring, equivalence, scan shift from the chain view and the four-state check idle and with traffic, the bench's runs on the 12-lane build, then the self-tests of the own checks and the wire order case; steps run side by side as a graph (tools/README.rst) |
+| `make bench-lanes12` | the sign-off bench's twelve runs (design.json) on the 12-lane build, with the model's cases at 12 lanes, in `build/ppc_rx/checks/bench_lanes12`; `make test-bench-lanes12` needs it to fail on faults that only the 12-lane build holds (runs/r34) |
 | `make synth`, `make floorplan` | synthesis and base 1.0's floorplan, which base 1.4 starts from |
 | `make place-14`, ... `make final-14`, `make gds-14` | base 1.4 stage by stage (place, cts, route, repair, trim, final) in `build/ppc_rx_14`, each rerun only when its inputs change; `make spare-list-14` copies the place stage's spare list to `signoff/ppc_rx_14.spares` |
 | `make eco-14`, `make eco-14-gds` | the cold-grade ECO on base 1.4, to `build/ppc_rx_cold_14` |
