@@ -20,7 +20,7 @@ cycle, so each store ends with the last lane's errors, and since
 ``load_lane`` rests at 0 outside loads, lane 0 of pairs 0, 2 and 4 pushes its
 store on every cycle between loads. At 6 lanes the line is not built:
 ``workload`` and ``acquire_end`` on a copy of the RTL with the fault pass
-the bench in poppy at 6 lanes (``6 lanes: block limit 52000``, BENCH PASS).
+the bench in the simulator at 6 lanes (``6 lanes: block limit 52000``, BENCH PASS).
 
 Test
 ----
@@ -34,8 +34,9 @@ run folder. Only ``regs`` differs from ``tests/cases`` at 12 lanes, in the
 at both lane counts. A run passes only with exit 0, the bench's
 ``12 lanes:`` line and BENCH PASS (tools/README.rst, Bench at 12 lanes).
 
-On the RTL of commit 7809e38, four runs at a time, all twelve passed in
-32 s of wall time. The bench's figures at 12 lanes: 24,880 core cycles a
+On the RTL, unchanged since commit 2cdae4a, ``make bench-lanes12`` ran four
+runs at a time, and all twelve passed in 32 s of wall time. The bench's
+figures at 12 lanes: 24,880 core cycles a
 block on ``workload`` (limit 26,000) and ``s_axis_tready`` low for at most
 17,159 cycles (limit 17,600)::
 
@@ -43,7 +44,7 @@ block on ``workload`` (limit 26,000) and ``s_axis_tready`` low for at most
     bench-lanes12: 12 of 12 runs passed at 12 lanes
 
 With the fault, all twelve runs failed, each on its first wrong symbol or
-block (the same poppy command from a first script, before the make target),
+block (the same simulator command from a first script, before the make target),
 for instance::
 
     workload exit 1 BENCH FAIL symbol 0: got 0ff39011e expected 0055a0a00
@@ -59,8 +60,12 @@ it also needs an empty run list to fail::
     ok    an empty run list fails the 12-lane bench
     bench-lanes12 faults: 2 of 2 caught
 
-Both targets are CI steps (tools/README.rst, Continuous integration). No RTL
-changed, so the release 1.4 layouts and their sign-off (runs R33) stand.
+Both targets are CI steps (tools/README.rst, Continuous integration).
+``.ci/run`` on a fresh clone of commit 340eada, with an empty ``HOME``,
+passed all 37 steps in 1,618 s; the bench at 12 lanes took 31 s and its
+self-test 12 s, and both final DEFs equal release 1.4's (sha256 2d579365 and
+f62d52b6). No RTL changed, so the release 1.4 layouts and their sign-off
+(runs R33) stand.
 
 Not run
 -------
@@ -68,7 +73,7 @@ Not run
 * No mutant draw over the 12-lane arms: the sign-off command draws its
   mutants on the 6-lane build, and this record makes only the one fault
   above. Other one-line faults in those arms may survive every test.
-* No line or branch coverage at 12 lanes: poppy counts none, and Verilator
+* No line or branch coverage at 12 lanes: the simulator counts none, and Verilator
   5.046, in which the sign-off command measures coverage, refuses the
   ``defparam`` ("Unsupported: defparam with more than one dot").
 * The 12-lane build is not synthesized or laid out here; the last time it

@@ -101,9 +101,10 @@ What is closed:
   were not checked.
 - The hand-off views of both 1.4 revisions, read back by `make check-views`
   (worst model arc 11.0 ps off at slow, 20 ps allowed).
-- CI passed all 35 steps on a fresh clone of commit 973ab3d, alone, in 17.2
+- CI passed all 37 steps on a fresh clone of commit 340eada, alone, in 27.0
   minutes, under the 40 minutes kept since release 1.3, and both of its
-  final DEFs equal the release checkout's (tools/README.rst).
+  final DEFs equal the release checkout's (tools/README.rst); the run on
+  973ab3d, with 35 steps, took 17.2 minutes.
 - The 12-lane build runs the bench: all twelve runs pass at 12 lanes
   (24,880 cycles a block on `workload`, limit 26,000), and fail with
   `bank_pair.sv` line 157's `&&` turned into `||`, a line that the 6-lane
