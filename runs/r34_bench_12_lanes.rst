@@ -60,6 +60,11 @@ it also needs an empty run list to fail::
     ok    an empty run list fails the 12-lane bench
     bench-lanes12 faults: 2 of 2 caught
 
+A copy of the self-test whose fault leaves line 157 as it is failed, as
+it should, with exit 1::
+
+    MISS  fault 1: rtl/bank_pair.sv line 157: make exit 0, 0 of 1 runs ended in BENCH FAIL at 12 lanes
+
 Both targets are CI steps (tools/README.rst, Continuous integration).
 ``.ci/run`` on a fresh clone of commit 340eada, with an empty ``HOME``,
 passed all 37 steps in 1,618 s; the bench at 12 lanes took 31 s and its
